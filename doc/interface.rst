@@ -1,0 +1,172 @@
+Quercus-UTX interface
+=====================
+
+This note gives what is seen at the ports and registers of ``quercus_utx``, fully enough
+to verify the block from. Formats and the burst structure are in :doc:`specification`.
+Cycle ``n`` is the core clock period that follows the ``n``-th rising edge. An input is
+taken in cycle ``n`` when it is stable at the edge that ends cycle ``n``.
+
+Ports
+-----
+
+========================  =====  =====  ==========  ====================================================
+Port                      Dir    Bits   Clock       Function
+========================  =====  =====  ==========  ====================================================
+``clk_core``              in     1                  core clock, 1.0625 GHz
+``rst_core_n``            in     1      async       core reset, active low
+``fec_data``              in     16     clk_core    payload beat
+``fec_valid``             in     1      clk_core    beat valid
+``fec_ready``             out    1      clk_core    FIFO can take a beat
+``grant_data``            in     32     clk_core    start time [31:12], length in payload words [11:0]
+``grant_valid``           in     1      clk_core    grant valid
+``grant_ready``           out    1      clk_core    grant queue can take a grant
+``freq_word``             in     24     clk_core    carrier frequency estimate, two's complement
+``freq_valid``            in     1      clk_core    word valid, taken in every cycle it is high
+``dac_xi``                out    64     clk_core    XI samples, sample ``k`` at bits ``8k+7:8k``
+``dac_xq``                out    64     clk_core    XQ samples
+``dac_yi``                out    64     clk_core    YI samples
+``dac_yq``                out    64     clk_core    YQ samples
+``dac_burst``             out    1      clk_core    burst on the DAC port, laser enable
+``clk_cfg``               in     1                  configuration clock, 125 MHz
+``rst_cfg_n``             in     1      async       configuration reset, active low
+``cfg_req``               in     1      clk_cfg     access request, a level
+``cfg_write``             in     1      clk_cfg     1 for a write
+``cfg_addr``              in     12     clk_cfg     word address
+``cfg_wdata``             in     32     clk_cfg     write data
+``cfg_rdata``             out    32     clk_cfg     read data, valid with ``cfg_ack``
+``cfg_ack``               out    1      clk_cfg     one-cycle acknowledge
+``cfg_err``               out    1      clk_cfg     error, valid with ``cfg_ack``
+``test_mode``             in     1      static      scan test, 0 in function
+``scan_en``               in     1      clk_core    scan shift enable
+``scan_in``               in     16     both        chain inputs, chain 15 on ``clk_cfg``
+``scan_out``              out    16     both        chain outputs
+========================  =====  =====  ==========  ====================================================
+
+Every output is driven from a register. ``scan_out`` is tied low in the RTL and driven
+by the chains after scan insertion.
+
+Payload and grants
+------------------
+
+Both are valid/ready ports. A beat or grant moves in a cycle in which valid and ready
+are both high. The payload port has no burst marker. The FEC sends the ``4 L`` beats of
+each grant in grant order, and may send them before or after the grant itself. The FIFO
+holds 2048 beats, and ``fec_ready`` falls when it is full.
+
+``grant_ready`` is high while the 4-entry grant queue has room. A grant of length 0 is a
+time sync and sets the time counter to its start value in the third cycle after its
+handshake cycle. The time counter then advances by one every cycle, modulo 2^20.
+
+A burst starts in the cycle ``n_S`` in which the time counter equals its start.
+``dac_burst`` is high from cycle ``n_S + 12`` for ``4 W`` cycles, and the DAC words in
+those cycles are the burst's samples.
+
+Frequency word
+--------------
+
+A word presented with ``freq_valid`` in cycle ``t`` applies to the phase of every DAC
+word from cycle ``t + 13`` on, within a burst or between bursts. Words are taken in every
+cycle in which ``freq_valid`` is high, and the last one wins. While the core is in reset
+``freq_valid`` is ignored, and after a core reset the frequency is 0 until a word
+arrives.
+
+Register port
+-------------
+
+An access is a level request. The master drives ``cfg_req`` high with ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata``, and holds them until it samples ``cfg_ack`` high.
+``cfg_ack`` is high for exactly one cycle, with ``cfg_rdata`` (0 for a write or an
+error) and ``cfg_err``. The block ignores ``cfg_req`` in the cycle in which ``cfg_ack``
+is high, so the master may keep ``cfg_req`` high to start its next access in the
+following cycle. An access to a core resource takes about 6 ``clk_cfg`` cycles, and
+longer to a memory while a burst reads it.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Shadow registers read back their shadow value, not the
+active one. Unused bits read 0 and are ignored on write.
+
+=========  ==================  ======  =====  ============  ==================================================
+Address    Name                Access  Bits   Reset         Function
+=========  ==================  ======  =====  ============  ==================================================
+0x000      ``ID``              RO      32     0x51555458    block identifier, served in the configuration domain
+0x001      ``LINK``            RO      1      0             1 while the link to the core is up, served in the configuration domain
+0x004      ``STATUS``          RO      7      0             [0] commit pending, [1] time synchronized, [2] burst active, [3] grant armed, [6:4] grants queued
+0x005      ``COMMIT``          RW      1      0             write: mark the shadow settings pending; read: pending
+0x006      ``TIME``            RO      20     0             time counter when the access was performed
+0x008      ``DROP_LATE``       RO      16     0             grants dropped as late
+0x009      ``DROP_OVERLAP``    RO      16     0             grants dropped as overlapping
+0x00A      ``DROP_UNSYNCED``   RO      16     0             grants dropped before the first time sync
+0x00B      ``UNDERRUN``        RO      16     0             payload words replaced by filler
+0x00C      ``BURSTS``          RO      16     0             bursts started
+0x010      ``PREAMBLE_WORDS``  shadow  8      16            ``P``, 0 to 192
+0x011      ``RAMP_WORDS``      shadow  6      4             ``R``, 0 to 32
+0x012      ``PILOT_PERIOD``    shadow  12     0             ``K``, 0 for no pilots
+0x013      ``TX_GAIN``         shadow  7      127           gain between the ramps
+0x014      ``FREQ_TRIM``       shadow  24     0             added to the frequency word
+0x015      ``NCO_PRESET``      shadow  24     0             phase of lane 0 in the first burst cycle
+0x020-02F  ``COEF0-15``        shadow  10     RRC set       filter taps ``h[0]`` to ``h[15]``
+0x100-1FF  ``PATTERN_X``       RW      32     none          pattern memory ``u_pattern_x``
+0x200-2FF  ``PATTERN_Y``       RW      32     none          pattern memory ``u_pattern_y``
+0x300-33F  ``RAMP``            RW      28     none          ramp memory ``u_ramp``, gains at [6:0], [13:7], [20:14], [27:21]
+=========  ==================  ======  =====  ============  ==================================================
+
+The counters wrap at 2^16 and are cleared by a core reset. The RRC reset values of the
+coefficients are listed in :doc:`specification`.
+
+Errors
+~~~~~~
+
+An access completes with ``cfg_err`` and has no effect when:
+
+* its address is not in the map (read data 0);
+* it writes a read-only register;
+* it writes a shadow register while a commit is pending;
+* it is to a core resource while the core is in reset or the link is down.
+
+In the last case a write that was already on its way into the core when the core reset
+began may have been performed. Software repeats such an access after ``LINK`` reads 1.
+
+Where requests meet
+-------------------
+
+======================================================  ==================================================================
+Case                                                    Outcome
+======================================================  ==================================================================
+register write to a pattern or ramp word while a        burst reads win. The write is held and performed in the first
+burst reads that memory                                 free cycle, within 4 cycles. A burst read of the same word in
+                                                        between returns the old word whole, a later one the new word.
+                                                        Software writes the memories between bursts to know which.
+register read of a pattern or ramp word in a burst      performed in a free cycle, never mixing two words
+commit against a start                                  the commit applies to the first grant armed after the commit
+                                                        write. A grant armed before it keeps the settings it was armed
+                                                        with.
+shadow write while a commit is pending                  ``cfg_err``, no effect
+commit while a commit is pending                        no further effect, completes without error
+grant queue full                                        ``grant_ready`` low, the grant waits at the port
+grant with a start less than 8 cycles ahead, or past    dropped, ``DROP_LATE`` counts it, its payload words are removed
+grant starting before the end of the armed or active    dropped, ``DROP_OVERLAP`` counts it, its payload words are removed
+burst
+grant before the first time sync after a core reset     dropped, ``DROP_UNSYNCED`` counts it, its payload words are removed
+grant start across the wrap of the time counter         the start is compared as a signed distance modulo 2^20, so a start
+                                                        up to 2^19 - 1 cycles ahead is in the future
+back-to-back grants                                     a start equal to the end of the previous burst is accepted and the
+                                                        bursts join with ``dac_burst`` high throughout
+FIFO full                                               ``fec_ready`` low
+FIFO empty when a payload word is due                   filler word, ``UNDERRUN`` counts it, the late word is removed when
+                                                        it arrives, and the burst ends on time
+frequency word within a burst                           from DAC cycle ``t + 13`` on, phase continuous
+frequency word and trim commit together                 the word follows its own latency, the trim applies from the first
+                                                        sample of the burst that applies the commit
+core reset alone                                        as stated under the resets in :doc:`specification`. The queue,
+                                                        armed grant, FIFO, counters and settings are cleared, bursts stop
+                                                        at once with zero codes and ``dac_burst`` low, and a pending access
+                                                        completes with ``cfg_err``
+configuration reset alone                               ``cfg_ack`` stays low, bursts continue with the current settings,
+                                                        an access in flight is performed once or not at all
+access in the first cycle after the core reset ends     ``cfg_err`` with no effect until the link is up, then served
+access in the first cycle after the configuration      held until the link is up, then served once
+reset ends
+unmapped address                                        ``cfg_err``, read data 0
+======================================================  ==================================================================

@@ -1,0 +1,443 @@
+Quercus-UTX specification
+=========================
+
+Quercus-UTX is the upstream burst transmitter of a coherent PON ONU. It takes coded
+payload and grant descriptors from the FEC, builds DP-QPSK bursts with preamble, pilots
+and power ramps, shapes them with a 16-tap root-raised-cosine filter, rotates every
+sample against the carrier offset that the receive DSP measures, and drives 8-bit codes
+into the DAC serializer. It is one flat ASAP7 block, ``quercus_utx``, with a 1.0625 GHz
+core clock ``clk_core`` and a 125 MHz configuration clock ``clk_cfg``.
+
+The ports and registers are specified in :doc:`interface`. This document gives the
+function, the formats, the pipeline, the clocking and the floorplan.
+
+Rates and sizing
+----------------
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+core clock ``clk_core``            1.0625 GHz, constrained at 941 ps
+configuration clock ``clk_cfg``    125 MHz, asynchronous to the core
+lanes per polarization ``LANES``   8 samples per polarization per cycle
+symbols per polarization           ``LANES/2`` = 4 per cycle
+symbol rate                        4.25 GBd per polarization, 17 Gb/s line rate
+payload rate in a burst            16 bits per cycle, one FEC beat
+DAC port                           4 rails x 8 samples x 8 bits = 256 bits
+=================================  ==========================================
+
+``LANES`` is the only sizing parameter and must be even. The FEC port carries 16 bits
+per cycle, which is exactly ``2 x LANES`` at 8 lanes, so 10 lanes could not sustain a
+burst. The symbol rate is ``LANES/2`` times the clock and the DAC port is
+``32 x LANES`` bits wide. The RTL and the model serve ``LANES`` of 6 and 8, as described
+under `Lane count of six`_. The value chosen at the first synthesis is recorded in the
+runs table. The rest of this document gives the figures for 8 lanes.
+
+Burst structure
+---------------
+
+A burst is a whole number of 4-cycle words. The word is the unit of the pattern and ramp
+memories and of the payload FIFO, and the grant length counts payload words.
+
+For a grant of length ``L`` (1 to 4095 payload words) and the settings that the burst
+uses, with ``P`` preamble words, ``R`` ramp words and pilot period ``K``:
+
+* the number of pilot words is ``N = floor((L - 1) / K)`` for ``K > 0``, and 0 for
+  ``K = 0``;
+* the body holds ``B = L + N`` words, a pilot word following every ``K`` payload words
+  but never the last one;
+* the burst holds ``W = P + B + R`` words and lasts ``4 W`` cycles;
+* the FEC delivers exactly ``4 L`` beats for the grant.
+
+The words of a burst, in order:
+
+===============  =====================  =========================================
+Segment          Words                  Symbols
+===============  =====================  =========================================
+preamble         ``0`` to ``P - 1``     pattern word ``i`` at pattern address ``i``
+body             ``P`` to ``P + B - 1`` payload words in FIFO order, pilot ``j``
+                                        (``j = 0, 1, ...``) at pattern address
+                                        ``192 + (j mod 64)``
+tail             last ``R`` words       tail word ``t`` at pattern address ``t``
+===============  =====================  =========================================
+
+The gain of each cycle is 7 bits. Burst words ``0`` to ``R - 1`` take the ramp-up
+profile, from ramp memory word ``w``. The last ``R`` words (the tail) take the
+ramp-down profile, from ramp memory word ``32 + t``. Every other word takes
+``TX_GAIN``. Where a burst is shorter than ``2 R`` words the ramp-up profile wins.
+Cycle ``j`` (0 to 3) of a word takes bits ``7j+6`` to ``7j`` of the ramp word.
+``P`` should be at least ``R``, so that the ramp-up stays within the preamble.
+
+Lane count of six
+~~~~~~~~~~~~~~~~~
+
+With ``G = LANES/2`` symbols per polarization per cycle, the burst's symbols form one
+stream per polarization, the 16 symbols of each word in turn, and cycle ``b`` carries
+symbols ``G b`` to ``G b + G - 1``. A burst of ``W`` words lasts ``C = ceil(16 W / G)``
+cycles, which is ``4 W`` at 8 lanes. Symbols past the last word in the last cycle are
++1+j. Gains are counted in cycles: cycles ``0`` to ``4R - 1`` take ramp word
+``b div 4``, position ``b mod 4``, the last ``4R`` cycles take ramp word
+``32 + (t div 4)`` for cycle ``t`` of the ramp-down, and the rest ``TX_GAIN``. The
+accumulator steps by ``2 G f``. Every other rule is unchanged.
+
+Symbol mapping
+--------------
+
+A symbol is two bits, the I bit and the Q bit. The Gray QPSK mapper turns a 0 into +1
+and a 1 into -1, separately for I and Q. The framer reads the bits from three sources.
+
+* Payload beat ``fec_data[15:0]``: bits 7 to 0 are the X polarization, bits 15 to 8
+  the Y polarization. Symbol ``j`` (0 to 3, earliest first) of X has its I bit at
+  ``2j`` and its Q bit at ``2j+1``. Y uses ``8+2j`` and ``9+2j``.
+* Payload word: four beats, the first accepted beat at bits 15 to 0 and the fourth at
+  bits 63 to 48. Beat ``q`` of a word is sent in cycle ``q`` of its burst word.
+* Pattern word: 32 bits for one polarization, 16 symbols over 4 cycles. Symbol ``j``
+  (0 to 15) has its I bit at ``2j`` and its Q bit at ``2j+1``, and is symbol
+  ``j mod 4`` of cycle ``j div 4``. ``u_pattern_x`` holds the X words and
+  ``u_pattern_y`` the Y words of the same address.
+* Filler, sent when a payload word has not arrived in time: all bits zero, so every
+  symbol is +1+j.
+
+Symbol ``m`` of a burst is counted from the first symbol of the burst, so cycle ``b``
+carries symbols ``4b`` to ``4b+3`` of each polarization.
+
+Shaping filter
+--------------
+
+Each rail (XI, XQ, YI, YQ) is filtered on its own. The filter upsamples by two and
+convolves with 16 taps ``h[0]`` to ``h[15]``, 10-bit two's complement values from the
+active coefficient bank. Sample ``n`` of a burst (``n = 8b + k`` for lane ``k`` of
+cycle ``b``) is
+
+.. math::
+
+   S[n] = \sum_{i=0}^{7} h[2i + (n \bmod 2)] \, s[\lfloor n/2 \rfloor - i]
+
+where ``s[m]`` is the rail's symbol value, +1 or -1, and 0 for ``m < 0``. The filter
+memory is cleared at every burst start, so no symbol of an earlier burst reaches a new
+one. ``S`` lies within -4096 and 4088. The filter output is rounded half up and
+saturated to 10 bits:
+
+.. math::
+
+   F = \mathrm{sat}_{10}\left(\left\lfloor (S + 1) / 2 \right\rfloor\right),
+   \qquad \mathrm{sat}_{10}(x) = \min(511, \max(-512, x))
+
+The default taps, loaded by reset into both banks, are a root-raised-cosine response
+with a roll-off of 0.25 over 8 symbols, centred between taps 7 and 8 and scaled to a
+peak of 511:
+
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+h0    h1    h2    h3    h4    h5    h6    h7    h8    h9    h10   h11   h12   h13   h14   h15
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+5     -23   3     51    -30   -108  129   511   511   129   -108  -30   51    3     -23   5
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+The sum of the magnitudes of each polyphase branch is 860, so the default taps reach
+``|F| = 430`` and never saturate.
+
+NCO and coefficients
+--------------------
+
+``freq_word`` is the receive DSP's estimate of the downstream carrier's frequency in its
+baseband, in units of 2^-24 cycles per sample (506.6 Hz at 8.5 GS/s), two's complement.
+The ONU laser is both the receiver's LO and the transmitter, so the upstream is shifted
+by the same frequency. The effective frequency is
+
+.. math::
+
+   f = (f_{rx} + \mathrm{FREQ\_TRIM}) \bmod 2^{24}
+
+with ``FREQ_TRIM`` from the active settings. The phase of lane ``k`` in burst cycle
+``b`` is
+
+.. math::
+
+   \varphi_k(b) = (a(b) + k f(b)) \bmod 2^{24}, \qquad a(0) = \mathrm{NCO\_PRESET},
+   \qquad a(b+1) = (a(b) + 8 f(b)) \bmod 2^{24}
+
+where ``f(b)`` is the effective frequency that applies to the DAC cycle of burst cycle
+``b``. A frequency word presented with ``freq_valid`` in cycle ``t`` applies to every
+DAC cycle from ``t + 13`` on. The step ``8f`` and the eight offsets ``kf`` switch in
+the same cycle, so the phase is continuous across a change. Before the first word after
+a core reset ``f_rx`` is 0. In hardware the accumulator is the only loop,
+``acc_next = start ? preset : acc + step``. The step and offsets are computed in a
+pipeline outside the loop and outside the NCO's clock gate, once for the active trim
+and once for the shadow trim, so a committed trim is in force from the first sample of
+the burst that applies it.
+
+The sine table has 64 entries of 7 bits, sampled at bin centres:
+
+.. math::
+
+   T[i] = \mathrm{round}\left(127 \sin\left(\frac{(i + 0.5)\pi}{128}\right)\right),
+   \qquad i = 0 \ldots 63
+
+It runs from 2 to 127. The top 8 phase bits address it, with quadrant
+``q = phi[23:22]`` and index ``i = phi[21:16]``:
+
+=========  ==============  ==============
+quadrant   sine            cosine
+=========  ==============  ==============
+0          ``+T[i]``       ``+T[63-i]``
+1          ``+T[63-i]``    ``-T[i]``
+2          ``-T[i]``       ``-T[63-i]``
+3          ``-T[63-i]``    ``+T[i]``
+=========  ==============  ==============
+
+The rotator coefficients scale the magnitude by the cycle's gain ``g`` (0 to 127),
+round half up and restore the sign:
+
+.. math::
+
+   c = \mathrm{sign}(\cos) \left\lfloor \frac{g |\cos| + 64}{128} \right\rfloor,
+   \qquad s = \mathrm{sign}(\sin) \left\lfloor \frac{g |\sin| + 64}{128} \right\rfloor
+
+Both lie within -127 and 127 and are 8-bit two's complement. All lanes of a cycle share
+``g``.
+
+Rotator and output formatter
+----------------------------
+
+Each lane slice rotates both polarizations by ``exp(+j phi)``. With ``I`` and ``Q`` the
+filter outputs ``F`` of a polarization's two rails,
+
+.. math::
+
+   P_I = I c - Q s, \qquad P_Q = Q c + I s
+
+The products fit 18 bits. The formatter divides by 512, rounds half to even and
+saturates to the DAC code range:
+
+.. math::
+
+   D = \min(127, \max(-128, \mathrm{rne}(P / 512)))
+
+A DAC code is 8-bit two's complement. Sample ``k`` of rail XI is ``dac_xi[8k+7:8k]``,
+and likewise for XQ, YI and YQ. Outside a burst every code is 0 and ``dac_burst`` is
+low. With ``g = 127``, ``|c|`` reaches 126, so the peaks of the default filter
+(``|I + jQ|`` up to 608) saturate. The ramp profiles and ``TX_GAIN`` set the level.
+
+Framer
+------
+
+Time base
+~~~~~~~~~
+
+The framer counts core cycles in a 20-bit time counter (987 us per wrap). Grants name
+their start on this counter. A grant of length 0 is a time sync: it does not enter the
+queue, and the counter reads the grant's start value 3 cycles after the cycle of its
+handshake, then counts on. After a core reset the counter starts at 0 and the framer is
+not synchronized. Every grant with a non-zero length that arrives before the first sync
+is dropped and counted. This lets the grant source align the block with its own time
+base after any reset. A sync should be sent while the framer is idle. A sync while a
+grant is armed or queued moves the counter under it, and those grants are then compared
+with the new time.
+
+Grant handling
+~~~~~~~~~~~~~~
+
+Grants enter a 4-entry queue. The head of the queue is evaluated when no grant is
+armed. With ``d`` the signed distance from the time counter to the grant's start,
+modulo 2^20, and ``E`` the end of the last armed burst (its start plus ``4 W``):
+
+#. a grant that arrived before the first sync is dropped as unsynchronized;
+#. a grant with ``d < 8`` is dropped as late, so no grant waits for a wrap of the
+   counter;
+#. a grant whose start lies before ``E``, measured as a signed distance, is dropped as
+   overlapping, so no burst is cut short or runs into another;
+#. otherwise the grant is armed. ``W`` is computed at this point from the settings
+   that the burst will use.
+
+A grant is evaluated at most 4 cycles after it reaches the head of the queue with no
+grant armed, and the armed slot frees in the cycle after the armed grant starts. Bursts
+may follow each other without a gap, and ``dac_burst`` then stays high across the join.
+
+The armed grant starts when the time counter equals its start. Let ``n_S`` be that
+cycle. ``dac_burst`` is high in cycles ``n_S + 12`` to ``n_S + 12 + 4W - 1``, and the DAC
+word of cycle ``n_S + 12 + b`` is burst cycle ``b``. The start latency is therefore 12
+cycles, within the 14 that the requirements allow.
+
+Payload stream
+~~~~~~~~~~~~~~
+
+The payload is one stream of words in grant order. Every grant owns the next ``L``
+words of the stream, whether it is sent or dropped. A dropped grant's words are removed
+from the FIFO as they arrive, before the next burst reads, so a later burst always
+carries its own payload.
+
+A burst reads its payload words in order, one per 4 cycles. The framer reads each word
+between 20 and 8 cycles before the word's first sample reaches the DAC port. If the word
+has not been completed by the FEC at that point, the burst sends filler in its place,
+counts one underrun word, and removes that word from the stream when it arrives. The
+burst keeps its granted length and end time.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+The settings that shape a burst are ``PREAMBLE_WORDS``, ``RAMP_WORDS``, ``PILOT_PERIOD``,
+``TX_GAIN``, ``FREQ_TRIM``, ``NCO_PRESET`` and the 16 coefficients. Register writes go
+to a shadow copy. A write to ``COMMIT`` marks the shadow copy pending. The first grant
+that is armed after the commit write uses the shadow settings for its whole burst, and
+they become the active settings at its start. Every stage switches with the burst's
+first sample, so a burst that follows without a gap still ends with the old settings.
+
+While a commit is pending, writes to the shadow registers are refused with ``cfg_err``,
+so a burst never mixes two sets. Pending clears at most 16 cycles after the start of the
+burst that applies the settings. A commit written while one is pending changes nothing.
+
+Memories
+--------
+
+================================  ================  ==========================================
+Instance                          Macro             Use
+================================  ================  ==========================================
+``u_fifo0``, ``u_fifo1``          fakeram_256x64    payload FIFO, even and odd words
+``u_pattern_x``, ``u_pattern_y``  fakeram7_256x32   preamble (0 to 191) and pilot (192 to 255) words
+``u_ramp``                        fakeram7_64x28    ramp-up (0 to 31) and ramp-down (32 to 63) profiles
+================================  ================  ==========================================
+
+The FIFO holds 512 words, 2048 beats or 32,768 bits, which is 1.93 us at 17 Gb/s. Word
+``w`` of the FIFO lies in ``u_fifo0`` or ``u_fifo1`` by its lowest address bit, so a
+burst read and a FIFO write meet on one macro at most once per word. All macros are
+single-port. Burst reads have priority. A register access to a pattern or ramp macro
+waits in a holding register for a cycle without a burst read, which comes within 4
+cycles. The macros are not reset, and their content survives a core reset.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the cycle ``n_S`` in which the time counter equals the start.
+
+====  ==============================================  ====================================
+Edge  Data path                                       Coefficient path
+====  ==============================================  ====================================
+1     start strobe registered                         start strobe
+2     pattern address and enable at the macro        accumulator preset
+3     pattern or payload word registered             eight phases registered
+4     symbols mapped and selected                     phases broadcast to the slices
+5     symbols broadcast to the slices                 table lookup registered
+6     filter partial sums                             gain product registered
+7     filter sum, rounded and saturated               coefficients at the rotator
+8     rotator partial products                        
+9     rotator sums                                    
+10    round half to even and saturate                 
+11    spare, for a repeater stage                     
+12    DAC port register, ``dac_burst`` rises          
+====  ==============================================  ====================================
+
+The table shows one arrangement. The RTL may place its registers differently, with two
+rules: the first burst word reaches the DAC port at edge 12, and the accumulator holds
+the burst's preset in the cycle after edge 2, 10 cycles before its first sample. A
+frequency word presented in cycle ``t`` is in the accumulator's step in cycle ``t + 3``,
+which gives the 13-cycle frequency latency above.
+
+Clocks, resets and modes
+------------------------
+
+==========  =============  ===========  ===========  =========
+Mode        ``clk_core``   ``clk_cfg``  test_mode    scan_en
+==========  =============  ===========  ===========  =========
+func        941 ps         8 ns         0            0
+shift       10 ns          10 ns        1            1
+==========  =============  ===========  ===========  =========
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Setup is timed at
+SS, hold at SS and FF, with 5% OCV. There are no generated clocks.
+
+Each domain has its own active-low reset, ``rst_core_n`` and ``rst_cfg_n``. Each is
+asserted asynchronously and released through ``utx_reset_sync``. In ``test_mode`` the
+synchronizer is bypassed, so scan controls the reset. Every other flop takes the
+synchronized reset synchronously, since no ASAP7 scan flop has an asynchronous reset.
+Every clock gate's enable is ORed with the synchronized reset, so the reset reaches
+flops behind a closed gate. A slice's gate closes only after its pipeline has drained
+zero codes into the DAC register, and ``dac_burst`` is clocked ungated.
+
+A reset of one domain alone leaves the other running. While the core is in reset
+``fec_ready`` and ``grant_ready`` are low, ``freq_valid`` is ignored, the DAC port
+drives zero codes with ``dac_burst`` low, and accesses to core resources complete with
+``cfg_err``. A core reset clears the queue, the armed grant, the FIFO, the counters, the
+settings (to their reset values) and the time synchronization. While the configuration
+domain is in reset ``cfg_ack`` stays low and the core keeps transmitting with its
+current settings.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+Accesses cross by one scheme. The configuration side toggles a request with address,
+data and direction held. The core side synchronizes the toggle, performs the access and
+toggles a response with read data and error held. The configuration side synchronizes
+the response and pulses ``cfg_ack``.
+
+Each side also sends a link state. After its own reset a side holds a down flag until
+the other side has seen it and returned its toggles to idle, and neither side performs
+an access while the link is down. The handshake is complete in both directions before
+the link is up, so a reset of either side, however short, neither repeats nor invents
+an access:
+
+#. After a core reset the core raises ``core_down``. The configuration side, seeing it,
+   returns its request toggle to 0, ends a pending access with ``cfg_err`` and raises
+   ``cfg_saw_down``. The core then clears ``core_down``, and the configuration side
+   clears ``cfg_saw_down`` when it sees that. The core serves requests only once
+   ``cfg_saw_down`` has fallen again.
+#. After a configuration reset the mirror sequence runs with ``cfg_down`` and
+   ``core_saw_down``. The core returns its copy of the request toggle and its response
+   toggle to 0.
+
+While the link is down, the configuration side completes accesses to core resources
+with ``cfg_err`` at once, except right after its own reset, when it holds them until
+the link is up. The link is up within 12 ``clk_cfg`` cycles after the later of the two
+resets ends.
+
+Scan and clock gating
+---------------------
+
+There are 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chains 0 to 14
+hold the core domain, balanced and stitched by location, and chain 15 the configuration
+domain. The RTL ties ``scan_out`` low and the flow replaces flops by scan flops and
+stitches the chains after placement. ASAP7's SDFH has only an inverted output, so a
+chain inverts at every stage it passes. Reset synchronizer flops are not scanned.
+
+Clock gates (``utx_clock_gate``, the kit's ICG with its test enable on ``scan_en``)
+switch each lane slice and the NCO accumulator off outside bursts, and the coefficient,
+shadow and register banks on their write enables.
+
+Floorplan
+---------
+
+At 50,000 cells we expect about 6,400 um2 of standard cells and 2,190 um2 of macros, so
+54% utilization gives a core of about 252 by 63 um. The outline is set from the first
+synthesis and frozen at RTL freeze.
+
+::
+
+  north  fec_*, grant_*, clk_core over the middle
+  +-----------+-----------+----------------------------------+-----------+-----------+
+  | slice 0   | slice 1.. | PX | F0 | channel | F1 | PY       | slice 4.. | slice 7   |
+  | (west end:|    3      |  macros flush north, 42 um tall  |    7      |           |
+  | freq, cfg |           |  framer, FIFO control, mapper,   |           |           |
+  |  inputs)  |           |  NCO, ramp macro, coefficients   |           |           |
+  +-----------+-----------+----------------------------------+-----------+-----------+
+  south  dac_* of slice k below slice k
+
+* The four 42 um macros stand unrotated, flush with the north edge, in a cluster of
+  about 75 um in the middle: ``u_pattern_x`` (R0, pins west), ``u_fifo0`` (MY, pins
+  east), a channel of about 15 um under the payload pins, ``u_fifo1`` (R0, pins west),
+  ``u_pattern_y`` (MY, pins east). The channel is for routing only, under a soft
+  blockage, because halos leave it less than 14 um of rows.
+* The spine below the macros, about 21 um high, holds the framer, FIFO control,
+  mapper, NCO accumulator and coefficient banks, so every broadcast runs at most half
+  the length of the block. ``u_ramp`` stands unrotated in the spine below the FIFO pair.
+* Slices 0 to 3 lie west of the cluster and 4 to 7 east, each about 22 um wide and the
+  full height, with its DAC pins directly south.
+* The configuration domain, its synchronizers and the frequency input flops sit at the
+  west end beside their pins.
+
+Power grid
+----------
+
+Signals route on M1 to M7. M8 and M9 carry power from the top, and the supply pins are
+M9 straps. Straps on M5 to M7 and the M1 and M2 rails bring the supply to the cells, and
+a macro grid reaches the macros' M4 pins. Static drop is at most 3% of the supply per
+rail at the workload's average power, with 2 mW for each active SRAM. The rotators are
+spread over eight slices rather than packed together.
