@@ -1,0 +1,135 @@
+Quercus-UTX design review
+=========================
+
+The plan was reviewed against the requirements before design work, by reviewers who had
+no part in it and worked concrete cases through it. A second reading of the plan later
+added the cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. Test names are runs of the
+top-level testbench (``+test=NAME``) unless the row names a flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A first synthesis above 50,000 cells sets 6 lanes, which drops the rate to
+       3187.5 MBd and the DAC port to 192 bits, and the four-cycle words no longer
+       fit 3 symbols a cycle.
+     - high
+     - 8 lanes stays the plan. The lane count is set once from the first synthesis,
+       to whichever of 6 and 8 is nearer 50,000 cells. Rate and port width follow the
+       lane-count formula, and the framer's symbol stream serves both. 10 lanes is
+       excluded by the 16-bit FEC port.
+     - first synthesis at both lane counts (runs table); ``workload`` figures
+   * - DR-2
+     - A one-sided reset leaves one toggle at 1, so the held write is performed again
+       after the reset, or a phantom access with reset values is performed.
+     - high
+     - Each side sees the other's reset and returns its handshake to idle before the
+       link comes up. A pending access at a core reset completes with ``cfg_err``.
+     - ``core_reset``, ``cfg_reset``
+   * - DR-3
+     - The synchronous reset never reaches flops behind a closed clock gate, so the DAC
+       register and ``dac_burst`` can come up high and key the laser.
+     - high
+     - Every gate enable is ORed with the synchronized reset, a slice's gate closes
+       only after zero codes have drained, and ``dac_burst`` is clocked ungated.
+     - gate-level runs from random and all-ones starts; four-state reset simulation;
+       ``core_reset``
+   * - DR-4
+     - A grant whose start has passed waits a whole wrap of the time counter (987 us),
+       and one inside the active burst cuts it short or waits the same wrap.
+     - high
+     - Starts are compared as signed distances modulo 2^20. Late and overlapping
+       grants are dropped and counted.
+     - ``grants``
+   * - DR-5
+     - The offset registers keep an old frequency while the step is new, so each
+       cycle's samples form a sawtooth, for words that arrive while the NCO is gated.
+     - high
+     - Every word is captured ungated. Step and offsets are recomputed outside the
+       gate and switch in the same cycle, for the active and the shadow trim.
+     - ``frequency``
+   * - DR-6
+     - Multiplying by ``exp(-j phi)`` doubles the carrier offset at the OLT, and a
+       model written from the same text repeats the error.
+     - high
+     - ``freq_word`` is defined as the received carrier's baseband frequency and the
+       rotator multiplies by ``exp(+j phi)``.
+     - ``sign``, which measures the phase advance without the model
+   * - DR-7
+     - A start between two coefficient writes shapes a burst with half old and half
+       new taps.
+     - medium
+     - Settings go to shadow registers and take effect with the first grant armed
+       after a commit.
+     - ``coefficients``, ``config``
+   * - DR-8
+     - The gain product was registered twice, so the first burst cycle was rotated
+       with a stale phase and gain.
+     - medium
+     - The accumulator holds the preset 10 cycles before the first sample and the
+       coefficient path is aligned to the data path. The first sample's phase is the
+       preset.
+     - ``workload`` (first and last samples of every burst, ``start_latency_cycles``)
+   * - DR-9
+     - A 15 um channel with halos leaves 11 um of rows without taps, and the ramp
+       macro does not fit in it.
+     - medium
+     - The channel is for routing only, under a soft blockage, and ``u_ramp`` stands
+       in the spine below the FIFO pair.
+     - floorplan check in CI; placement check of the sign-off run
+   * - DR-10
+     - A 1 ps timescale rounds the 470.5 ps half period, and a correct block measures
+       4246 MBd.
+     - medium
+     - The testbench clock has exactly the period it is given.
+     - ``workload`` figures ``symbol_rate_mbd`` and ``lanes``
+   * - R2-1
+     - A dropped grant's payload stays in the FIFO, so every later burst carries the
+       previous grant's data.
+     - high
+     - Every grant owns the next ``L`` words of the payload stream. A dropped grant's
+       words are removed as they arrive, before the next burst reads.
+     - ``grants`` (grants A, B, C with B dropped, C checked bit-exact)
+   * - R2-2
+     - The time counter cannot be aligned with the grant source's time base, so after
+       a core reset alone grants are dropped or sent far from their slot.
+     - high
+     - A grant of length 0 sets the counter a fixed 3 cycles after its handshake.
+       After a core reset every other grant is dropped until one has arrived.
+     - ``grants``, ``core_reset``
+   * - R2-3
+     - A core reset shorter than a ``clk_cfg`` period is missed by the configuration
+       side, which keeps its request toggle at 1, so the last write is performed again.
+     - high
+     - The core holds its down flag after reset until the configuration side has seen
+       it and returned its toggle to idle, and serves nothing until the handshake has
+       completed. The mirror holds for a configuration reset.
+     - ``core_reset`` (3 ns reset), ``cfg_reset`` (3 ns reset)
+   * - R2-4
+     - A payload underrun has no defined outcome, so the burst either shifts all later
+       payload or overruns its slot.
+     - high
+     - The burst sends filler for a missing word, keeps its end time, counts the word,
+       and the late word is removed from the stream. The workload run fails on any
+       underrun.
+     - ``underrun``, ``workload``
+   * - R2-5
+     - The grant length could mean payload or time on the fibre, so the FEC and the
+       framer disagree by the preamble, pilots and ramps.
+     - medium
+     - The length counts payload words. The specification gives the number of beats
+       and the burst's cycles as formulas.
+     - ``grants``, ``workload`` (burst windows checked cycle by cycle)
+   * - R2-6
+     - Shadow writes while a commit is pending are copied at the next start, so a
+       burst can mix two coefficient sets.
+     - medium
+     - Shadow writes are refused with ``cfg_err`` while a commit is pending.
+     - ``config``, ``coefficients``

@@ -1,0 +1,168 @@
+import math
+
+import pytest
+
+import quercus_utx_model as model
+from quercus_utx_model import Event, Settings
+
+
+# ROUNDING AND SATURATION
+
+@pytest.mark.parametrize("product, code", [
+    (255, 0), (256, 0), (257, 1), (768, 2), (1280, 2), (1792, 4),
+    (-256, 0), (-768, -2), (-1280, -2), (-257, -1),
+])
+def test_round_half_even(product, code):
+    assert model.dac_code(product) == code
+
+
+@pytest.mark.parametrize("product, code", [
+    (127 * 512, 127), (127 * 512 + 255, 127), (65280, 127), (131071, 127),
+    (-128 * 512, -128), (-128 * 512 - 256, -128), (-131072, -128),
+])
+def test_dac_saturation(product, code):
+    assert model.dac_code(product) == code
+
+
+@pytest.mark.parametrize("total, output", [
+    (1, 1), (-1, 0), (-2, -1), (3, 2), (-3, -1), (538, 269),
+    (1022, 511), (1023, 511), (4088, 511), (-1024, -512), (-1025, -512), (-4096, -512),
+])
+def test_filter_rounding(total, output):
+    assert model.filter_output(total) == output
+
+
+# SINE TABLE AND QUADRANTS
+
+def test_table_values():
+    table = model.SINE_TABLE
+    assert len(table) == 64
+    assert (table[0], table[10], table[32], table[63]) == (2, 32, 91, 127)
+    assert all(a <= b for a, b in zip(table, table[1:]))
+
+
+@pytest.mark.parametrize("phase, sine, cosine", [
+    (0x000000, 2, 127), (0x3F0000, 127, 2), (0x0AFFFF, 32, 123),
+    (0x400000, 127, -2), (0x800000, -2, -127), (0xC00000, -127, 2), (0xFFFFFF, -2, 127),
+])
+def test_quadrants(phase, sine, cosine):
+    assert model.sine_cosine(phase) == (sine, cosine)
+
+
+@pytest.mark.parametrize("gain, value, scaled", [
+    (127, 127, 126), (127, -127, -126), (127, 2, 2), (64, -3, -2), (1, 64, 1), (1, 63, 0), (0, 127, 0),
+])
+def test_gain_scaling(gain, value, scaled):
+    assert model.scale_by_gain(gain, value) == scaled
+
+
+# FILTER AND BURST
+
+def test_default_filter_sums():
+    taps = model.DEFAULT_COEFFICIENTS
+    assert sum(abs(tap) for tap in taps[0::2]) == 860
+    assert sum(abs(tap) for tap in taps[1::2]) == 860
+    assert model.filter_rail([1] * 8, taps, 16)[:2] == [3, -11]
+    assert model.filter_rail([1] * 8, taps, 16)[14:] == [269, 269]
+    assert model.filter_rail([1, -1] * 4, taps, 16)[14:] == [-268, 268]
+
+
+def test_burst_structure():
+    settings = Settings(preamble_words=3, ramp_words=2, pilot_period=5)
+    assert model.pilot_count(10, 5) == 1
+    assert model.pilot_count(11, 5) == 2
+    assert model.burst_word_count(settings, 10) == 3 + 10 + 1 + 2
+    layout = model.burst_layout(settings, 11)
+    assert layout[3:9] == [("payload", i) for i in range(5)] + [("pattern", 192)]
+    assert layout[-3:] == [("payload", 10), ("pattern", 0), ("pattern", 1)]
+    assert model.burst_cycles(settings, 10, lanes=6) == -(-16 * 16 // 3)
+
+
+def test_pilot_address_wraps():
+    layout = model.burst_layout(Settings(preamble_words=0, ramp_words=0, pilot_period=1), 70)
+    pilots = [address for kind, address in layout if kind == "pattern"]
+    assert len(pilots) == 69
+    assert pilots[63:66] == [255, 192, 193]
+
+
+def test_ramp_gains():
+    settings = Settings(ramp_words=1, tx_gain=99)
+    ramp = {0: 1 | 2 << 7 | 3 << 14 | 4 << 21, 32: 5 | 6 << 7 | 7 << 14 | 8 << 21}
+    assert model.cycle_gains(settings, 12, ramp) == [1, 2, 3, 4, 99, 99, 99, 99, 5, 6, 7, 8]
+    assert model.cycle_gains(settings, 4, ramp) == [1, 2, 3, 4]
+
+
+def test_payload_bit_order():
+    x, y = model.word_symbols("payload", 0x0102, None)
+    assert x[0] == (0, 1) and x[1] == (0, 0)
+    assert y[0] == (1, 0)
+    x, _ = model.word_symbols("payload", 1 << 48, None)
+    assert x[12] == (1, 0)
+
+
+def test_first_sample_of_a_constant_burst():
+    settings = Settings(preamble_words=0, ramp_words=0)
+    cycles = model.burst_samples(settings, [("payload", 0, None)], {}, [0] * 4)
+    xi, xq, yi, yq = cycles[0]
+    assert (xi[0], xq[0]) == (1, 1)
+    assert model.dac_hex(cycles[0])[14:16] == "01"
+
+
+def test_phase_advances_counterclockwise():
+    settings = Settings(preamble_words=0, ramp_words=0, coefficients=(400, 400) + (0,) * 14)
+    cycles = model.burst_samples(settings, [("payload", 0, None)] * 4, {}, [0x040000] * 16)
+    angles = []
+    for xi, xq, _, _ in cycles[1:]:
+        angles += [math.degrees(math.atan2(q, i)) for i, q in zip(xi, xq)]
+    steps = [(b - a) % 360 for a, b in zip(angles, angles[1:])]
+    assert abs(sum(steps) / len(steps) - 360 / 64) < 0.2
+
+
+def test_six_lanes():
+    settings = Settings(preamble_words=0, ramp_words=0)
+    cycles = model.burst_samples(settings, [("payload", 0, None)] * 3, {}, [0x1000] * 16, lanes=6)
+    assert len(cycles) == 16
+    assert len(model.dac_hex(cycles[0])) == 48
+
+
+# FRAMER AND REGISTERS
+
+def small_burst_setup():
+    return [
+        Event("CFGW", 150, address=model.REG_PREAMBLE_WORDS, data=0),
+        Event("CFGW", 150, address=model.REG_RAMP_WORDS, data=0),
+        Event("CFGW", 150, address=model.REG_COMMIT, data=1),
+    ]
+
+
+def test_grant_fates_and_counters():
+    time_zero = 0x100 - 43
+    end = 0x100 + (900 - 43) + 40
+    events = small_burst_setup() + [
+        Event("GRANT", 30, start=0x100, length=2),
+        Event("GRANT", 40, start=0x100, length=0),
+        Event("BEATS", 50, count=128),
+        Event("GRANT", 600, start=time_zero + 900, length=10),
+        Event("GRANT", 601, start=end - 1, length=10),
+        Event("GRANT", 602, start=end, length=10),
+        Event("CFGR", 1200, address=model.REG_DROP_UNSYNCED),
+        Event("CFGR", 1200, address=model.REG_DROP_OVERLAP),
+        Event("CFGR", 1200, address=model.REG_BURSTS),
+        Event("END", 1600),
+    ]
+    events.sort(key=lambda event: event.cycle)
+    result = model.simulate(events, list(range(128)))
+    assert [grant.fate for grant in result.grants] == ["unsynced", "sync", "armed", "overlap", "armed"]
+    assert result.grants[2].start_cycle == 900
+    assert result.grants[4].start_cycle == 940
+    assert [access.data for access in result.accesses][3:] == [1, 1, 2]
+    assert [(burst.first_cycle, len(burst.lines)) for burst in result.bursts] == [(912, 40), (952, 40)]
+
+
+def test_ambiguous_grant_is_refused():
+    events = [
+        Event("GRANT", 40, start=0x100, length=0),
+        Event("GRANT", 60, start=0x100 + 17 + 15, length=1),
+    ]
+    with pytest.raises(model.AmbiguousCase):
+        model.simulate(events, [])
