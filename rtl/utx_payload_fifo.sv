@@ -1,0 +1,148 @@
+// Payload FIFO of 512 words, even words in u_fifo0 and odd words in u_fifo1.
+module utx_payload_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [15:0] fec_data,
+  input  logic        fec_valid,
+  output logic        fec_ready,
+  output logic        word_avail,
+  input  logic        word_pop,
+  input  logic        word_skip,
+  output logic [63:0] word_data,
+  output logic        word_data_valid
+);
+
+  // BEAT PACKING
+
+  logic        beat_taken;
+  logic        word_complete;
+  logic [1:0]  beat_count;
+  logic [1:0]  beat_count_next;
+  logic [47:0] packed_beats;     // first three beats of the word
+
+  assign beat_taken = fec_valid && fec_ready;
+  assign word_complete = beat_taken && (beat_count == 2'd3);
+  assign beat_count_next = beat_count + 2'(beat_taken);
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (beat_taken && (beat_count == 2'(slot))) begin
+        packed_beats[16*slot +: 16] <= fec_data;
+      end
+    end
+  end
+
+  // HOLDING REGISTER
+
+  logic        hold_valid;
+  logic        hold_valid_next;
+  logic        hold_write;
+  logic [63:0] hold_word;
+
+  assign hold_valid_next = word_complete || (hold_valid && !hold_write);
+
+  always_ff @(posedge clk) begin
+    if (word_complete) begin
+      hold_word <= {fec_data, packed_beats};
+    end
+  end
+
+  // POINTERS
+
+  logic       remove;
+  logic       full;
+  logic       pop_blocks_write;
+  logic [8:0] write_pointer;     // bit 0 selects the macro
+  logic [8:0] read_pointer;
+  logic [9:0] stored_words;
+  logic [9:0] stored_words_next;
+
+  assign remove = word_pop || word_skip;
+  assign full = stored_words[9];
+
+  // A read takes its macro first, and the held word waits one cycle
+  assign pop_blocks_write = word_pop && (read_pointer[0] == write_pointer[0]);
+  assign hold_write = hold_valid && !full && !pop_blocks_write;
+  assign stored_words_next = stored_words + 10'(hold_write) - 10'(remove);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      hold_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      stored_words <= '0;
+      word_avail <= 1'b0;
+      fec_ready <= 1'b0;
+    end else begin
+      beat_count <= beat_count_next;
+      hold_valid <= hold_valid_next;
+      write_pointer <= write_pointer + 9'(hold_write);
+      read_pointer <= read_pointer + 9'(remove);
+      stored_words <= stored_words_next;
+      word_avail <= (stored_words_next != '0);
+      fec_ready <= !((beat_count_next == 2'd3) && hold_valid_next);
+    end
+  end
+
+  // MACROS
+
+  logic        read_fifo0;
+  logic        read_fifo1;
+  logic        write_fifo0;
+  logic        write_fifo1;
+  logic [63:0] fifo0_rdata;
+  logic [63:0] fifo1_rdata;
+
+  assign read_fifo0 = word_pop && !read_pointer[0];
+  assign read_fifo1 = word_pop && read_pointer[0];
+  assign write_fifo0 = hold_write && !write_pointer[0];
+  assign write_fifo1 = hold_write && write_pointer[0];
+
+  utx_sram_256x64 u_fifo0 (
+    .clk   (clk),
+    .ce    (read_fifo0 || write_fifo0),
+    .we    (write_fifo0),
+    .addr  (read_fifo0 ? read_pointer[8:1] : write_pointer[8:1]),
+    .wdata (hold_word),
+    .rdata (fifo0_rdata)
+  );
+
+  utx_sram_256x64 u_fifo1 (
+    .clk   (clk),
+    .ce    (read_fifo1 || write_fifo1),
+    .we    (write_fifo1),
+    .addr  (read_fifo1 ? read_pointer[8:1] : write_pointer[8:1]),
+    .wdata (hold_word),
+    .rdata (fifo1_rdata)
+  );
+
+  // READ DATA
+
+  logic        read_pending;
+  logic        read_macro;       // macro read in the previous cycle
+  logic        data_macro;
+  logic [63:0] fifo0_word;
+  logic [63:0] fifo1_word;
+
+  // Both macro outputs are registered before the select, because their clock-to-output leaves no room for logic
+  always_ff @(posedge clk) begin
+    fifo0_word <= fifo0_rdata;
+    fifo1_word <= fifo1_rdata;
+    read_macro <= read_pointer[0];
+    data_macro <= read_macro;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      word_data_valid <= 1'b0;
+    end else begin
+      read_pending <= word_pop;
+      word_data_valid <= read_pending;
+    end
+  end
+
+  assign word_data = data_macro ? fifo1_word : fifo0_word;
+
+endmodule
