@@ -51,7 +51,8 @@ Payload and grants
 Both are valid/ready ports. A beat or grant moves in a cycle in which valid and ready
 are both high. The payload port has no burst marker. The FEC sends the ``4 L`` beats of
 each grant in grant order, and may send them before or after the grant itself. The FIFO
-holds 2048 beats, and ``fec_ready`` falls when it is full.
+holds 2055 beats (2048 in its macros, 7 in registers), and ``fec_ready`` falls when it
+is full.
 
 ``grant_ready`` is high while the 4-entry grant queue has room. A grant of length 0 is a
 time sync and sets the time counter to its start value in the third cycle after its

@@ -297,7 +297,8 @@ Instance                          Macro             Use
 ``u_ramp``                        fakeram7_64x28    ramp-up (0 to 31) and ramp-down (32 to 63) profiles
 ================================  ================  ==========================================
 
-The FIFO holds 512 words, 2048 beats or 32,768 bits, which is 1.93 us at 17 Gb/s. Word
+The FIFO holds 512 words in its macros, 2048 beats or 32,768 bits, which is 1.93 us at
+17 Gb/s. A holding register and the packing register take up to 7 beats more. Word
 ``w`` of the FIFO lies in ``u_fifo0`` or ``u_fifo1`` by its lowest address bit, so a
 burst read and a FIFO write meet on one macro at most once per word. All macros are
 single-port. Burst reads have priority. A register access to a pattern or ramp macro
@@ -384,9 +385,14 @@ an access:
    ``core_saw_down``. The core returns its copy of the request toggle and its response
    toggle to 0.
 
+A reset changes a toggle and its down flag at the same edge, and two synchronizers can
+deliver them a cycle apart. Each side therefore compares the other's toggle one flop
+after its synchronizer, so the down flag always arrives first and no toggle left by a
+reset is taken for a request or a response.
+
 While the link is down, the configuration side completes accesses to core resources
-with ``cfg_err`` at once, except right after its own reset, when it holds them until
-the link is up. The link is up within 12 ``clk_cfg`` cycles after the later of the two
+with ``cfg_err`` at once. Right after its own reset it holds them instead until the
+link is up, also when the core is in reset at the same time. The link is up within 12 ``clk_cfg`` cycles after the later of the two
 resets ends.
 
 Scan and clock gating

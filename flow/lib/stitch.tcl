@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [list port $bterm]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [list pin $iterm]
+        }
+    }
+    return {none NULL}
+}
+
+# The port that clocks a register, traced back through buffers and clock gates.
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        lassign [net_driver $net] kind driver
+        if {$kind eq "none"} {
+            break
+        }
+        if {$kind eq "port"} {
+            return [$driver getName]
+        }
+        set master [[$driver getInst] getMaster]
+        switch -glob [$master getName] {
+            ICG* { set net [[[$driver getInst] findITerm CLK] getNet] }
+            BUF* { set net [[[$driver getInst] findITerm A] getNet] }
+            default { break }
+        }
+    }
+    error "no clock port reaches [$inst getName]"
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc in_scopes {inst names} {
+    foreach scope $names {
+        if {[string first "$scope." [$inst getName]] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A band of flops runs east along its upper half and back west along its lower half, so that the
+# chain starts and ends near the scan ports on the west edge.
+proc band_order {flops} {
+    set ranked {}
+    foreach flop $flops {
+        lappend ranked [list {*}[center $flop] $flop]
+    }
+    set ranked [lsort -integer -index 1 $ranked]
+    set half [expr {[llength $ranked] / 2}]
+    set lower [lsort -integer -decreasing -index 0 [lrange $ranked 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 0 [lrange $ranked $half end]]
+    set order {}
+    foreach entry [concat $upper $lower] {
+        lappend order [lindex $entry 2]
+    }
+    return $order
+}
+
+# A chain must not end on the first stage of a synchronizer, so the last flop outside the
+# synchronizers moves to the end.
+proc end_outside_synchronizers {order} {
+    global scopes
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![in_scopes [lindex $order $index] $scopes(utx_sync)]} {
+            return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+        }
+    }
+    error "a chain holds only synchronizer flops"
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {[set net [$bterm getNet]] eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc stitch {chain order} {
+    set block [ord::get_db_block]
+    set net [port_net "scan_in\[$chain\]"]
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        if {[set net [$output getNet]] eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName].QN"]
+            $output connect $net
+        }
+    }
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    $port disconnect
+    $port connect $net
+}
+
+# DOMAINS
+set core_flops {}
+set cfg_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    switch [clock_port $inst] {
+        clk_core { lappend core_flops $inst }
+        clk_cfg { lappend cfg_flops $inst }
+        default { error "[$inst getName] is clocked by neither clk_core nor clk_cfg" }
+    }
+}
+
+# CHAINS
+# The core chains take bands of equal flop count from north to south, the configuration domain
+# has the last chain to itself.
+set ranked {}
+foreach flop $core_flops {
+    lappend ranked [list [lindex [center $flop] 1] $flop]
+}
+set ranked [lsort -integer -decreasing -index 0 $ranked]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * [llength $ranked] / $core_chains}]
+    set last [expr {($chain + 1) * [llength $ranked] / $core_chains - 1}]
+    set band {}
+    foreach entry [lrange $ranked $first $last] {
+        lappend band [lindex $entry 1]
+    }
+    lappend chains [end_outside_synchronizers [band_order $band]]
+}
+lappend chains [end_outside_synchronizers [band_order $cfg_flops]]
+
+set listing [open $out/reports/3_place.chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set order [lindex $chains $chain]
+    stitch $chain $order
+    set position 0
+    foreach flop $order {
+        puts $listing "$chain [incr position] [$flop getName]"
+    }
+}
+close $listing
+
+# The scan outputs left their tie cells, which go now.
+eliminate_dead_logic

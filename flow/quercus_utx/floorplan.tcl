@@ -1,0 +1,158 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
+
+proc find_macro {master_name instance_name} {
+    foreach inst [find_macros] {
+        if {[[$inst getMaster] getName] eq $master_name
+            && [regexp "(^|\[./\])$instance_name\$" [$inst getName]]} {
+            return $inst
+        }
+    }
+    error "no $master_name instance named *$instance_name"
+}
+
+proc width_of {inst} {
+    ord::dbu_to_microns [[$inst getMaster] getWidth]
+}
+
+proc height_of {inst} {
+    ord::dbu_to_microns [[$inst getMaster] getHeight]
+}
+
+# Macro origins go on the M4 tracks, so that their M4 pins lie on track.
+proc track_below {y} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+    lassign [$grid getGridPatternY 0] origin count step
+    set tracks [expr {([ord::microns_to_dbu $y] - $origin) / $step}]
+    return [ord::dbu_to_microns [expr {$origin + $tracks * $step}]]
+}
+
+# MACRO CLUSTER
+# Every macro has its pins on its west edge (x = 0), so MY turns them east. The pattern macros face
+# the slices, the FIFO macros face the channel under the payload pins.
+set pattern_x [find_macro fakeram7_256x32 u_pattern_x]
+set fifo0 [find_macro fakeram_256x64 u_fifo0]
+set fifo1 [find_macro fakeram_256x64 u_fifo1]
+set pattern_y [find_macro fakeram7_256x32 u_pattern_y]
+set ramp [find_macro fakeram7_64x28 u_ramp]
+
+set cluster_width [expr {[width_of $pattern_x] + [width_of $fifo0] + $channel_width + [width_of $fifo1] + [width_of $pattern_y]}]
+set cluster_left [expr {$middle - $cluster_width / 2.0}]
+set cluster_bottom [track_below [expr {$core_top - [height_of $fifo0]}]]
+set x $cluster_left
+foreach {inst orientation gap} [list $pattern_x R0 0 $fifo0 MY $channel_width $fifo1 R0 0 $pattern_y MY 0] {
+    place_macro -macro_name [$inst getName] -location [list $x $cluster_bottom] -orientation $orientation -exact
+    set x [expr {$x + [width_of $inst] + $gap}]
+}
+set cluster_right $x
+set channel_left [ord::dbu_to_microns [[$fifo0 getBBox] xMax]]
+set channel_right [ord::dbu_to_microns [[$fifo1 getBBox] xMin]]
+
+# The ramp macro stands in the spine under the channel, halfway between the core edge and the cluster.
+set ramp_bottom [track_below [expr {$core_bottom + ($cluster_bottom - $core_bottom - [height_of $ramp]) / 2.0}]]
+place_macro -macro_name [$ramp getName] -location [list [expr {$middle - [width_of $ramp] / 2.0}] $ramp_bottom] -orientation R0 -exact
+
+# CHANNEL
+# Halos leave the channel less than a tap row, so its rows go and a soft blockage keeps the
+# placer from crowding its mouth.
+create_blockage -soft -region [list $channel_left [expr {$cluster_bottom - $macro_halo}] $channel_right $core_top]
+
+# PINS
+source flow/$design/pin_order.tcl
+
+proc expand_pins {names} {
+    set pins {}
+    foreach name $names {
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
+            set step [expr {$last >= $first ? 1 : -1}]
+            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+                lappend pins "$bus\[$bit\]"
+            }
+        } else {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+proc track_coordinate {layer_name direction coordinate} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    set tracks [expr {$direction eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set target [ord::microns_to_dbu $coordinate]
+    set best [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($best - $target)} {
+            set best $track
+        }
+    }
+    return [ord::dbu_to_microns $best]
+}
+
+# Spreads pins evenly over a span of an edge, in the given order.
+proc place_span {pins edge layer from to} {
+    global pin_depth
+    set die [[ord::get_db_block] getDieArea]
+    set step [expr {($to - $from) / double([llength $pins])}]
+    set width [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+    set position [expr {$from + $step / 2.0}]
+    foreach pin $pins {
+        switch $edge {
+            north {
+                set location [list [track_coordinate $layer x $position] [ord::dbu_to_microns [$die yMax]]]
+                set size [list $width $pin_depth]
+            }
+            south {
+                set location [list [track_coordinate $layer x $position] [ord::dbu_to_microns [$die yMin]]]
+                set size [list $width $pin_depth]
+            }
+            west {
+                set location [list [ord::dbu_to_microns [$die xMin]] [track_coordinate $layer y $position]]
+                set size [list $pin_depth $width]
+            }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+# Grants enter over the west half of the cluster, payload and clock over the channel.
+set north [expand_pins $pin_order(north)]
+place_span [lsearch -all -inline -glob $north grant_*] north $pin_layer_north $cluster_left $channel_left
+place_span [lsearch -all -inline -regexp $north {^(fec_|clk_core)}] north $pin_layer_north $channel_left $channel_right
+
+# Each slice takes a quarter of the core beside the cluster, with its samples of every rail directly south.
+set south [expand_pins $pin_order(south)]
+set west_slices [expr {($cluster_left - $macro_halo - $core_left) / 4.0}]
+set east_slices [expr {($core_right - $cluster_right - $macro_halo) / 4.0}]
+for {set slice 0} {$slice < 8} {incr slice} {
+    if {$slice < 4} {
+        set from [expr {$core_left + $slice * $west_slices}]
+        set to [expr {$from + $west_slices}]
+    } else {
+        set from [expr {$cluster_right + $macro_halo + ($slice - 4) * $east_slices}]
+        set to [expr {$from + $east_slices}]
+    }
+    set pins {}
+    foreach pin $south {
+        if {[regexp {^dac_\w+\[(\d+)\]$} $pin -> bit] && $bit / 8 == $slice} {
+            lappend pins $pin
+        }
+    }
+    place_span $pins south $pin_layer_south $from $to
+}
+place_span [lsearch -all -inline -regexp $south {^dac_\w+$}] south $pin_layer_south $channel_left $channel_right
+
+set west [expand_pins $pin_order(west)]
+place_span [lreverse $west] west $pin_layer_west $core_bottom $core_top
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "port [$bterm getName] has no place in the pin order"
+    }
+}

@@ -1,0 +1,32 @@
+set design quercus_utx
+set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
+
+# SYNTHESIS
+set clock_period 941                        ;# clk_core in ps
+set synth_flavours {R L}
+set keep_modules {utx_sync utx_reset_sync}
+
+# FLOORPLAN
+set core_utilization 0.54
+set die_aspect 4.0
+set core_margin 1.08
+set macro_halo 2.0
+set channel_width 15.0
+set row_min_width 14.0
+set tap_distance 25
+
+# PINS
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_layer_west M4
+set pin_depth 0.5
+
+# SCAN
+set scan_enable scan_en
+set core_chains 15
+set scan_clocks {clk_core clk_cfg}
+
+# PLACEMENT
+set place_flavours {R L SL}
+set repair_flavours_restricted {SL}
+set place_density 0.62

@@ -1,0 +1,38 @@
+include = "signoff/quercus_utx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/quercus_utx/1_synth.v"
+odb = "build/quercus_utx/6_final.odb"
+gds = "build/quercus_utx/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/quercus_utx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/quercus_utx_shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain flops and the chains are stitched after placement"
