@@ -95,7 +95,7 @@ top-level testbench (``+test=NAME``) unless the row names a flow run.
        previous grant's data.
      - high
      - Every grant owns the next ``L`` words of the payload stream. A dropped grant's
-       words are removed as they arrive, before the next burst reads.
+       words are removed at the head of the stream, before the next burst reads.
      - ``grants`` (grants A, B, C with B dropped, C checked bit-exact)
    * - R2-2
      - The time counter cannot be aligned with the grant source's time base, so after
@@ -132,4 +132,4 @@ top-level testbench (``+test=NAME``) unless the row names a flow run.
        burst can mix two coefficient sets.
      - medium
      - Shadow writes are refused with ``cfg_err`` while a commit is pending.
-     - ``config``, ``coefficients``
+     - ``config``

@@ -22,10 +22,10 @@ Port                      Dir    Bits   Clock       Function
 ``grant_ready``           out    1      clk_core    grant queue can take a grant
 ``freq_word``             in     24     clk_core    carrier frequency estimate, two's complement
 ``freq_valid``            in     1      clk_core    word valid, taken in every cycle it is high
-``dac_xi``                out    64     clk_core    XI samples, sample ``k`` at bits ``8k+7:8k``
-``dac_xq``                out    64     clk_core    XQ samples
-``dac_yi``                out    64     clk_core    YI samples
-``dac_yq``                out    64     clk_core    YQ samples
+``dac_xi``                out    48     clk_core    XI samples, sample ``k`` at bits ``8k+7:8k``
+``dac_xq``                out    48     clk_core    XQ samples
+``dac_yi``                out    48     clk_core    YI samples
+``dac_yq``                out    48     clk_core    YQ samples
 ``dac_burst``             out    1      clk_core    burst on the DAC port, laser enable
 ``clk_cfg``               in     1                  configuration clock, 125 MHz
 ``rst_cfg_n``             in     1      async       configuration reset, active low
@@ -60,7 +60,9 @@ handshake cycle. The time counter then advances by one every cycle, modulo 2^20.
 
 A burst starts in the cycle ``n_S`` in which the time counter equals its start.
 ``dac_burst`` is high from cycle ``n_S + 12`` for ``4 W`` cycles, and the DAC words in
-those cycles are the burst's samples.
+those cycles are the burst's samples. The port widths are those of 6 lanes, the built
+lane count (``32 x LANES`` bits in all), and a burst of ``W`` words lasts
+``ceil(16 W / 3)`` cycles at 6 lanes in place of ``4 W``.
 
 Frequency word
 --------------

@@ -19,19 +19,29 @@ Item                               Value
 =================================  ==========================================
 core clock ``clk_core``            1.0625 GHz, constrained at 941 ps
 configuration clock ``clk_cfg``    125 MHz, asynchronous to the core
-lanes per polarization ``LANES``   8 samples per polarization per cycle
-symbols per polarization           ``LANES/2`` = 4 per cycle
-symbol rate                        4.25 GBd per polarization, 17 Gb/s line rate
-payload rate in a burst            16 bits per cycle, one FEC beat
-DAC port                           4 rails x 8 samples x 8 bits = 256 bits
+lanes per polarization ``LANES``   6 samples per polarization per cycle
+symbols per polarization           ``LANES/2`` = 3 per cycle
+symbol rate                        3.1875 GBd per polarization, 12.75 Gb/s
+payload rate in a burst            12 bits per cycle on average
+DAC port                           4 rails x 6 samples x 8 bits = 192 bits
 =================================  ==========================================
 
 ``LANES`` is the only sizing parameter and must be even. The FEC port carries 16 bits
 per cycle, which is exactly ``2 x LANES`` at 8 lanes, so 10 lanes could not sustain a
 burst. The symbol rate is ``LANES/2`` times the clock and the DAC port is
 ``32 x LANES`` bits wide. The RTL and the model serve ``LANES`` of 6 and 8, as described
-under `Lane count of six`_. The value chosen at the first synthesis is recorded in the
-runs table. The rest of this document gives the figures for 8 lanes.
+under `Lane count of six`_.
+
+The lane count was set once, at the first synthesis, to whichever of 6 and 8 comes
+nearer the planned 50,000 placed cells. That synthesis gave 70,168 cells at 8 lanes and
+55,283 at 6 (runs table, run ``synth-lanes``), so the block is built with 6 lanes. Note
+that 6 lanes give 3.1875 GBd, below the 4.25 GBd that the requirements name for 8 lanes
+and four symbols a cycle. The lane-count item of the requirements accepts 6 to 10, and
+the symbol rate then follows the lane-count formula.
+
+Burst structure and the pipeline are given below in 4-cycle words, as at 8 lanes. At 6
+lanes the unit of the memories and the FIFO is still the 64-bit word of 16 symbols, and
+the cycle counts follow `Lane count of six`_.
 
 Burst structure
 ---------------
@@ -115,7 +125,8 @@ cycle ``b``) is
 
 where ``s[m]`` is the rail's symbol value, +1 or -1, and 0 for ``m < 0``. The filter
 memory is cleared at every burst start, so no symbol of an earlier burst reaches a new
-one. ``S`` lies within -4096 and 4088. The filter output is rounded half up and
+one. ``S`` lies within -4096 and 4096, the upper end reached by eight taps of -512
+against symbols of -1. The filter output is rounded half up and
 saturated to 10 bits:
 
 .. math::
@@ -263,8 +274,11 @@ Payload stream
 
 The payload is one stream of words in grant order. Every grant owns the next ``L``
 words of the stream, whether it is sent or dropped. A dropped grant's words are removed
-from the FIFO as they arrive, before the next burst reads, so a later burst always
-carries its own payload.
+at the head of the stream, before the next burst reads, so a later burst always carries
+its own payload. Words of a grant dropped while a burst is still reading its payload lie
+behind that burst's words, so they are removed at the burst's last payload read. Words
+of any other dropped grant are removed as they arrive. Until then they take FIFO space
+like any other beat.
 
 A burst reads its payload words in order, one per 4 cycles. The framer reads each word
 between 20 and 8 cycles before the word's first sample reaches the DAC port. If the word

@@ -135,9 +135,10 @@ def small_burst_setup():
     ]
 
 
-def test_grant_fates_and_counters():
+@pytest.mark.parametrize("lanes, cycles", [(8, 40), (6, 54)])
+def test_grant_fates_and_counters(lanes, cycles):
     time_zero = 0x100 - 43
-    end = 0x100 + (900 - 43) + 40
+    end = 0x100 + (900 - 43) + cycles
     events = small_burst_setup() + [
         Event("GRANT", 30, start=0x100, length=2),
         Event("GRANT", 40, start=0x100, length=0),
@@ -151,12 +152,13 @@ def test_grant_fates_and_counters():
         Event("END", 1600),
     ]
     events.sort(key=lambda event: event.cycle)
-    result = model.simulate(events, list(range(128)))
+    result = model.simulate(events, list(range(128)), lanes)
     assert [grant.fate for grant in result.grants] == ["unsynced", "sync", "armed", "overlap", "armed"]
     assert result.grants[2].start_cycle == 900
-    assert result.grants[4].start_cycle == 940
+    assert result.grants[4].start_cycle == 900 + cycles
     assert [access.data for access in result.accesses][3:] == [1, 1, 2]
-    assert [(burst.first_cycle, len(burst.lines)) for burst in result.bursts] == [(912, 40), (952, 40)]
+    assert [(burst.first_cycle, len(burst.lines)) for burst in result.bursts] == [(912, cycles), (912 + cycles, cycles)]
+    assert all(len(line) == 8 * lanes for burst in result.bursts for line in burst.lines)
 
 
 def test_ambiguous_grant_is_refused():

@@ -156,7 +156,7 @@ module quercus_utx #(
   // PAYLOAD FIFO
   logic        word_avail;
   logic        word_pop;
-  logic        word_skip;
+  logic [15:0] skip_words;
   logic [63:0] word_data;
   logic        word_data_valid;
 
@@ -168,7 +168,7 @@ module quercus_utx #(
     .fec_ready       (fec_ready),
     .word_avail      (word_avail),
     .word_pop        (word_pop),
-    .word_skip       (word_skip),
+    .skip_words      (skip_words),
     .word_data       (word_data),
     .word_data_valid (word_data_valid)
   );
@@ -195,7 +195,7 @@ module quercus_utx #(
     .grant_ready           (grant_ready),
     .word_avail            (word_avail),
     .word_pop              (word_pop),
-    .word_skip             (word_skip),
+    .skip_words            (skip_words),
     .word_data             (word_data),
     .word_data_valid       (word_data_valid),
     .shadow_preamble_words (shadow_preamble_words),
@@ -258,6 +258,7 @@ module quercus_utx #(
 
   // NCO
   logic [8*LANES-1:0] phase;
+  logic [LANES-1:0]   phase_carry;
 
   utx_nco #(
     .LANES (LANES)
@@ -272,7 +273,8 @@ module quercus_utx #(
     .start             (burst_start),
     .apply             (burst_apply),
     .run               (burst_run),
-    .phase             (phase)
+    .phase             (phase),
+    .phase_carry       (phase_carry)
   );
 
   // LANE SLICES
@@ -291,19 +293,20 @@ module quercus_utx #(
     end
 
     utx_lane_slice u_slice (
-      .clk      (clk_core),
-      .rst_n    (rst_n),
-      .scan_en  (scan_en),
-      .valid    (slice_valid),
-      .phase    (phase[8*k +: 8]),
-      .gain     (gain),
-      .nonzero  (nonzero[k/2 +: 8]),
-      .negative (lane_negative),
-      .taps     (lane_taps),
-      .dac_xi   (dac_xi[8*k +: 8]),
-      .dac_xq   (dac_xq[8*k +: 8]),
-      .dac_yi   (dac_yi[8*k +: 8]),
-      .dac_yq   (dac_yq[8*k +: 8])
+      .clk         (clk_core),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .valid       (slice_valid),
+      .phase       (phase[8*k +: 8]),
+      .phase_carry (phase_carry[k]),
+      .gain        (gain),
+      .nonzero     (nonzero[k/2 +: 8]),
+      .negative    (lane_negative),
+      .taps        (lane_taps),
+      .dac_xi      (dac_xi[8*k +: 8]),
+      .dac_xq      (dac_xq[8*k +: 8]),
+      .dac_yi      (dac_yi[8*k +: 8]),
+      .dac_yq      (dac_yq[8*k +: 8])
     );
   end
 

@@ -29,11 +29,14 @@ module utx_formatter (
   end
 
   logic [31:0] code_stage;
+  logic [31:0] code_spare;
 
+  // The spare stage of the latency table, a repeater towards the DAC register
   always_ff @(posedge clk) begin
     for (int rail = 0; rail < 4; rail++) begin
       code_stage[8*rail +: 8] <= limited[rail];
     end
+    code_spare <= code_stage;
   end
 
   // DAC REGISTER
@@ -41,7 +44,7 @@ module utx_formatter (
     if (!rst_n || !valid) begin
       codes <= '0;
     end else begin
-      codes <= code_stage;
+      codes <= code_spare;
     end
   end
 

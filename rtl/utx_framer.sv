@@ -9,7 +9,7 @@ module utx_framer #(
   output logic             grant_ready,
   input  logic             word_avail,
   output logic             word_pop,
-  output logic             word_skip,
+  output logic [15:0]      skip_words,      // words owed at the head of the stream
   input  logic [63:0]      word_data,
   input  logic             word_data_valid,
   input  logic [7:0]       shadow_preamble_words,
@@ -187,31 +187,42 @@ module utx_framer #(
 
   logic [19:0] head_start;
   logic [11:0] head_length;
-  logic [19:0] head_lead;
-  logic [19:0] head_distance;
   logic        head_apply;
 
   logic        check_valid;
   logic [19:0] check_start;
   logic [11:0] check_length;
   logic        check_unsynced;
-  logic        check_late;
   logic        check_busy;
-  logic [19:0] check_distance;
   logic        check_apply;
+  logic [19:0] check_lead;
+  logic [3:0]  check_distance;    // top bits of the distance to the burst in the sequencer
+  logic [19:0] check_scaled;
 
-  assign evaluate = (queue_count != 3'd0) & !armed & !check_valid;
+  logic        judge_valid;
+  logic [19:0] judge_start;
+  logic [11:0] judge_length;
+  logic        judge_unsynced;
+  logic        judge_late;
+  logic        judge_busy;
+  logic        judge_behind;      // starts before the burst in the sequencer
+  logic        judge_far;         // starts 2^16 cycles or more after it
+  logic [19:0] judge_scaled;      // SYMBOLS times the distance, exact unless far
+  logic        judge_apply;
+  logic [19:0] armed_scaled;      // SYMBOLS times armed_start, modulo 2^20
+
+  assign evaluate = (queue_count != 3'd0) & !armed & !check_valid & !judge_valid;
   assign head_start = queue_start[read_pointer];
   assign head_length = queue_length[read_pointer];
-  assign head_lead = head_start - time_count;
-  assign head_distance = head_start - armed_start;
   assign head_apply = commit_pending & !commit_claimed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
+      judge_valid <= 1'b0;
     end else begin
       check_valid <= evaluate;
+      judge_valid <= check_valid;
     end
   end
 
@@ -220,25 +231,43 @@ module utx_framer #(
       check_start <= head_start;
       check_length <= head_length;
       check_unsynced <= queue_unsynced[read_pointer];
-      check_late <= signed'(head_lead) < 20'sd8;
       check_busy <= burst_run;
-      check_distance <= head_distance;
       check_apply <= head_apply;
     end
   end
 
   // Only the burst in the sequencer can still be ahead of a grant that is not late.
   // Its end is compared in symbols, start + 16 W / SYMBOLS, to stay free of a division.
+  // The scaled distance is formed modulo 2^20, which is exact for any distance below
+  // 2^16, and 16 W / SYMBOLS never reaches 2^16.
+  assign check_lead = check_start - time_count;
+  assign check_distance = 4'((check_start - armed_start) >> 16);
+  assign check_scaled = 20'(SYMBOLS) * check_start - armed_scaled;
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      judge_start <= check_start;
+      judge_length <= check_length;
+      judge_unsynced <= check_unsynced;
+      judge_late <= signed'(check_lead) < 20'sd8;
+      judge_busy <= check_busy;
+      judge_behind <= check_distance[3];
+      judge_far <= check_distance[2:0] != 3'd0;
+      judge_scaled <= check_scaled;
+      judge_apply <= check_apply;
+    end
+  end
+
   logic overlap;
   logic arm;
   logic drop;
 
-  assign overlap = check_busy & (check_distance[19] | ((24'(SYMBOLS) * 24'(check_distance)) < {6'd0, burst_words, 4'd0}));
-  assign event_drop_unsynced = check_valid & check_unsynced;
-  assign event_drop_late = check_valid & !check_unsynced & check_late;
-  assign event_drop_overlap = check_valid & !check_unsynced & !check_late & overlap;
-  assign arm = check_valid & !check_unsynced & !check_late & !overlap;
-  assign drop = check_valid & !arm;
+  assign overlap = judge_busy & (judge_behind | (!judge_far & (judge_scaled < {2'd0, burst_words, 4'd0})));
+  assign event_drop_unsynced = judge_valid & judge_unsynced;
+  assign event_drop_late = judge_valid & !judge_unsynced & judge_late;
+  assign event_drop_overlap = judge_valid & !judge_unsynced & !judge_late & overlap;
+  assign arm = judge_valid & !judge_unsynced & !judge_late & !overlap;
+  assign drop = judge_valid & !arm;
 
   // ARMED GRANT
   logic start_hit;
@@ -257,9 +286,10 @@ module utx_framer #(
 
   always_ff @(posedge clk) begin
     if (arm) begin
-      armed_start <= check_start;
-      armed_length <= check_length;
-      armed_apply <= check_apply;
+      armed_start <= judge_start;
+      armed_length <= judge_length;
+      armed_apply <= judge_apply;
+      armed_scaled <= 20'(SYMBOLS) * judge_start;
     end
   end
 
@@ -274,7 +304,7 @@ module utx_framer #(
       commit_claimed <= 1'b0;
     end else begin
       done_seen <= commit_done;
-      if (arm & check_apply) begin
+      if (arm & judge_apply) begin
         commit_claimed <= 1'b1;
       end else if (done_seen) begin
         commit_claimed <= 1'b0;
@@ -283,10 +313,10 @@ module utx_framer #(
   end
 
   // PILOT COUNT
-  // N = (L - 1) / K by radix-4 restoring division, six steps from the cycle of the
-  // check, so W is ready eight cycles after it, no later than a grant 8 cycles ahead starts.
-  logic [7:0]  plan_preamble;
-  logic [5:0]  plan_ramp;
+  // N = (L - 1) / K by radix-4 restoring division in six steps from the evaluation, so W
+  // is ready eight cycles after it. The lead is measured one cycle later, so a grant that
+  // is not late starts nine cycles or more after the evaluation.
+  logic [8:0]  plan_overhead;     // preamble and ramp words
   logic [11:0] divisor;
   logic [13:0] divisor_triple;
   logic [11:0] dividend;
@@ -296,6 +326,11 @@ module utx_framer #(
   logic        divide_done;
   logic        divide_keep;
   logic [13:0] partial;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] less_triple;       // a remainder fits bits 11 to 0
+  logic [14:0] less_double;
+  logic [14:0] less_single;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]  digit;
   logic [11:0] partial_rest;
   logic [7:0]  use_preamble;
@@ -307,17 +342,21 @@ module utx_framer #(
   assign use_pilot = head_apply ? shadow_pilot_period : active_pilot;
 
   assign partial = {remainder, dividend[11:10]};
+  assign less_triple = {1'b0, partial} - {1'b0, divisor_triple};
+  assign less_double = {1'b0, partial} - {2'b0, divisor, 1'b0};
+  assign less_single = {1'b0, partial} - {3'b0, divisor};
 
+  // Each difference's sign bit is its comparison
   always_comb begin
-    if (partial >= divisor_triple) begin
+    if (!less_triple[14]) begin
       digit = 2'd3;
-      partial_rest = 12'(partial - divisor_triple);
-    end else if (partial >= {1'b0, divisor, 1'b0}) begin
+      partial_rest = less_triple[11:0];
+    end else if (!less_double[14]) begin
       digit = 2'd2;
-      partial_rest = 12'(partial - {1'b0, divisor, 1'b0});
-    end else if (partial >= {2'b0, divisor}) begin
+      partial_rest = less_double[11:0];
+    end else if (!less_single[14]) begin
       digit = 2'd1;
-      partial_rest = 12'(partial - {2'b0, divisor});
+      partial_rest = less_single[11:0];
     end else begin
       digit = 2'd0;
       partial_rest = partial[11:0];
@@ -326,8 +365,7 @@ module utx_framer #(
 
   always_ff @(posedge clk) begin
     if (evaluate) begin
-      plan_preamble <= use_preamble;
-      plan_ramp <= use_ramp;
+      plan_overhead <= 9'(use_preamble) + 9'(use_ramp);
       divisor <= use_pilot;
       divisor_triple <= {2'b0, use_pilot} + {1'b0, use_pilot, 1'b0};
       dividend <= head_length - 12'd1;
@@ -361,7 +399,7 @@ module utx_framer #(
 
   always_ff @(posedge clk) begin
     if (divide_done & divide_keep) begin
-      burst_words <= 14'(plan_preamble) + 14'(plan_ramp) + 14'(armed_length) + (divisor == 12'd0 ? 14'd0 : 14'(quotient));
+      burst_words <= 14'(plan_overhead) + 14'(armed_length) + (divisor == 12'd0 ? 14'd0 : 14'(quotient));
     end
   end
 
@@ -416,7 +454,6 @@ module utx_framer #(
   logic [7:0] pattern_address;
 
   assign fetch = burst_run & fetch_table[cycle_phase];
-  assign pilot_due = (active_pilot != 12'd0) & (pilot_gap == active_pilot);
   assign fetch_preamble = fetch & (segment == SEGMENT_PREAMBLE);
   assign fetch_pilot = fetch & (segment == SEGMENT_BODY) & pilot_due;
   assign fetch_payload = fetch & (segment == SEGMENT_BODY) & !pilot_due;
@@ -432,6 +469,19 @@ module utx_framer #(
       pattern_address = {2'b11, pilot_index};
     end
   end
+
+  // Word fetches are at least four cycles apart, also across a join, so the pilot decision
+  // is registered from the gap that the last fetch left. The first fetch of a burst never
+  // takes a pilot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pilot_due <= 1'b0;
+    end else begin
+      pilot_due <= !start_hit & (active_pilot != 12'd0) & (pilot_gap == active_pilot);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (pattern_read | fetch_payload) |=> !(pattern_read | fetch_payload));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -542,34 +592,52 @@ module utx_framer #(
   end
 
   // PAYLOAD STREAM
-  // Words owed by dropped grants and late words are removed at the head of the
-  // stream. Words of grants dropped while a burst still reads wait behind its payload.
-  logic [15:0] skip_debt;
-  logic [15:0] skip_later;
-  logic        debt_clear;
-  logic        reading_end;
-  logic        reading_after;
+  // Late words and the words of dropped grants are owed at the head of the stream, and
+  // the FIFO removes them as they arrive. The words of a grant dropped while a burst
+  // still reads lie behind that burst's payload, so they are handed over once it has
+  // fetched its last word.
   logic        underrun;
+  logic        reading_end;
+  logic        handover;
+  logic        dropped;
+  logic [11:0] dropped_length;
+  logic [15:0] skip_later;
+  logic [15:0] skip_later_late;   // with one late word ahead
+  logic [15:0] skip_added;
 
-  assign debt_clear = skip_debt == 16'd0;
-  assign word_pop = fetch_payload & debt_clear & word_avail;
-  assign underrun = fetch_payload & !(debt_clear & word_avail);
-  assign word_skip = !debt_clear & word_avail;
+  assign word_pop = fetch_payload & word_avail;
+  assign underrun = fetch_payload & !word_avail;
   assign reading_end = fetch_payload & (payload_left == 12'd1);
-  assign reading_after = (payload_left != 12'd0) & !reading_end;
+  assign handover = (payload_left == 12'd0) | reading_end;
+  assign skip_later_late = skip_later + 16'd1;
+  assign skip_added = dropped ? 16'(dropped_length) : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (drop) begin
+      dropped_length <= judge_length;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skip_debt <= '0;
+      dropped <= 1'b0;
       skip_later <= '0;
+      skip_words <= '0;
     end else begin
-      skip_debt <= skip_debt + 16'(underrun) - 16'(word_skip)
-                 + (reading_end ? skip_later : 16'd0)
-                 + ((drop & !reading_after) ? 16'(check_length) : 16'd0);
-      skip_later <= (reading_end ? 16'd0 : skip_later)
-                  + ((drop & reading_after) ? 16'(check_length) : 16'd0);
+      dropped <= drop;
+      skip_later <= handover ? skip_added : skip_later + skip_added;
+      if (handover) begin
+        skip_words <= underrun ? skip_later_late : skip_later;
+      end else begin
+        skip_words <= 16'(underrun);
+      end
     end
   end
+
+  // The FIFO takes owed words into word_avail one cycle after skip_words, so no payload
+  // word may be fetched in between. Word fetches are at least four cycles apart, and a
+  // dropped grant is handed over at least six cycles before any later burst starts.
+  assert property (@(posedge clk) disable iff (!rst_n) fetch_payload |-> (skip_words == 16'd0));
 
   // MEMORY PORTS
   // Burst reads win. A register access takes the next cycle in which the burst

@@ -4,7 +4,8 @@ module utx_lane_slice (
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     valid,      // burst cycle at the phase input
-  input  logic [7:0]               phase,
+  input  logic [7:0]               phase,      // top phase bits, less the carry
+  input  logic                     phase_carry,
   input  logic [6:0]               gain,
   input  logic [7:0]               nonzero,    // the lane's eight symbols, oldest first
   input  logic [31:0]              negative,   // rails XI, XQ, YI, YQ
@@ -65,7 +66,7 @@ module utx_lane_slice (
   assign cosine_index = ~sine_index;
 
   always_ff @(posedge gated_clk) begin
-    phase_stage <= phase;
+    phase_stage <= phase + 8'(phase_carry);
     sine_magnitude <= SINE_TABLE[7*sine_index +: 7];
     cosine_magnitude <= SINE_TABLE[7*cosine_index +: 7];
     sine_negative <= phase_stage[7];
@@ -91,17 +92,32 @@ module utx_lane_slice (
     sine_sign <= sine_negative;
   end
 
-  logic [6:0] cosine_level;
-  logic [6:0] sine_level;
-  logic [7:0] cosine;
-  logic [7:0] sine;
+  // COEFFICIENT DIGITS
+  // The rotator takes each coefficient as radix-4 Booth digits. The digits of the rounded
+  // magnitude are formed and the sign inverts every digit, so no negation is needed.
+  function automatic logic [11:0] booth_digits(input logic [6:0] level, input logic negate);
+    logic [8:0]  bits;
+    logic [11:0] digits;
+    bits = {1'b0, level, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      digits[3*j] = bits[2*j+1] ^ bits[2*j];
+      digits[3*j+1] = (bits[2*j+2] & !bits[2*j+1] & !bits[2*j]) | (!bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      digits[3*j+2] = bits[2*j+2] ^ negate;
+    end
+    return digits;
+  endfunction
+
+  logic [6:0]  cosine_level;
+  logic [6:0]  sine_level;
+  logic [11:0] cosine;
+  logic [11:0] sine;
 
   assign cosine_level = 7'((14'(cosine_low) + {cosine_high, 4'd0} + 14'd64) >> 7);
   assign sine_level = 7'((14'(sine_low) + {sine_high, 4'd0} + 14'd64) >> 7);
 
   always_ff @(posedge gated_clk) begin
-    cosine <= cosine_sign ? -{1'b0, cosine_level} : {1'b0, cosine_level};
-    sine <= sine_sign ? -{1'b0, sine_level} : {1'b0, sine_level};
+    cosine <= booth_digits(cosine_level, cosine_sign);
+    sine <= booth_digits(sine_level, sine_sign);
   end
 
   // SHAPING FILTER

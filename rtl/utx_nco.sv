@@ -12,7 +12,8 @@ module utx_nco #(
   input  logic               start,        // first cycle of a burst in the sequencer
   input  logic               apply,        // the burst applies the shadow settings
   input  logic               run,          // burst cycle in the sequencer
-  output logic [8*LANES-1:0] phase         // top phase bits of lane k at [8k+7:8k]
+  output logic [8*LANES-1:0] phase,        // top phase bits of lane k at [8k+7:8k], less the carry
+  output logic [LANES-1:0]   phase_carry   // carry into the top phase bits of lane k
 );
 
   // FREQUENCY INPUT
@@ -108,17 +109,20 @@ module utx_nco #(
   end
 
   // LANE PHASES
-  logic [23:0] lane_phase [LANES];
+  // Only the top eight phase bits are used. They are registered without the carry from
+  // the low sixteen bits, which goes beside them, and each slice adds it after the broadcast.
+  logic [16:0] low_sum [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      lane_phase[k] = accumulator + offset[k];
+      low_sum[k] = 17'(accumulator[15:0]) + 17'(offset[k][15:0]);
     end
   end
 
   always_ff @(posedge nco_clk) begin
     for (int k = 0; k < LANES; k++) begin
-      phase[8*k +: 8] <= lane_phase[k][23:16];
+      phase[8*k +: 8] <= accumulator[23:16] + offset[k][23:16];
+      phase_carry[k] <= low_sum[k][16];
     end
   end
 

@@ -7,7 +7,7 @@ module utx_payload_fifo (
   output logic        fec_ready,
   output logic        word_avail,
   input  logic        word_pop,
-  input  logic        word_skip,
+  input  logic [15:0] skip_words,   // words owed at the head of the stream
   output logic [63:0] word_data,
   output logic        word_data_valid
 );
@@ -48,22 +48,48 @@ module utx_payload_fifo (
   end
 
   // POINTERS
+  // The balance is the stored words less the words owed at the head. Owed words are
+  // removed in bulk as soon as they are stored, which leaves max(balance, 0) words, so
+  // a removal never changes the balance and its sign decides word_avail alone.
+  logic               full;
+  logic               write_ready;
+  logic               pop_blocks_write;
+  logic [8:0]         write_pointer;     // bit 0 selects the macro
+  logic [8:0]         read_pointer;
+  logic [9:0]         stored_words;
+  logic [9:0]         kept_words;
+  logic signed [16:0] balance;
+  logic signed [16:0] balance_base;
+  logic signed [16:0] balance_up;
+  logic signed [16:0] balance_down;
+  logic signed [16:0] balance_next;
+  logic               avail_next;
 
-  logic       remove;
-  logic       full;
-  logic       pop_blocks_write;
-  logic [8:0] write_pointer;     // bit 0 selects the macro
-  logic [8:0] read_pointer;
-  logic [9:0] stored_words;
-  logic [9:0] stored_words_next;
-
-  assign remove = word_pop || word_skip;
   assign full = stored_words[9];
+  assign kept_words = balance[16] ? 10'd0 : balance[9:0];
 
   // A read takes its macro first, and the held word waits one cycle
+  assign write_ready = hold_valid && !full;
   assign pop_blocks_write = word_pop && (read_pointer[0] == write_pointer[0]);
-  assign hold_write = hold_valid && !full && !pop_blocks_write;
-  assign stored_words_next = stored_words + 10'(hold_write) - 10'(remove);
+  assign hold_write = write_ready && !pop_blocks_write;
+
+  // The pop decides late in the cycle, so the three outcomes are formed ahead of it.
+  assign balance_base = balance - 17'(skip_words);
+  assign balance_up = balance_base + 17'sd1;
+  assign balance_down = balance_base - 17'sd1;
+
+  always_comb begin
+    if (word_pop && !hold_write) begin
+      balance_next = balance_down;
+      avail_next = balance_base > 17'sd1;
+    end else if (!word_pop && hold_write) begin
+      balance_next = balance_up;
+      avail_next = !balance_base[16];
+    end else begin
+      balance_next = balance_base;
+      avail_next = balance_base > 17'sd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,18 +98,23 @@ module utx_payload_fifo (
       write_pointer <= '0;
       read_pointer <= '0;
       stored_words <= '0;
+      balance <= '0;
       word_avail <= 1'b0;
       fec_ready <= 1'b0;
     end else begin
       beat_count <= beat_count_next;
       hold_valid <= hold_valid_next;
       write_pointer <= write_pointer + 9'(hold_write);
-      read_pointer <= read_pointer + 9'(remove);
-      stored_words <= stored_words_next;
-      word_avail <= (stored_words_next != '0);
+      read_pointer <= write_pointer - 9'(kept_words) + 9'(word_pop);
+      stored_words <= kept_words + 10'(hold_write) - 10'(word_pop);
+      balance <= balance_next;
+      word_avail <= avail_next;
       fec_ready <= !((beat_count_next == 2'd3) && hold_valid_next);
     end
   end
+
+  // A pop comes only when no owed word is stored, so it reads the head
+  assert property (@(posedge clk) disable iff (!rst_n) word_pop |-> (kept_words == stored_words));
 
   // MACROS
 

@@ -3,7 +3,7 @@
 module quercus_utx_tb;
 
   // SIZES AND LIMITS
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int RAIL_BITS = 8 * LANES;
   localparam int PORT_BITS = 4 * RAIL_BITS;
   localparam int PORT_DIGITS = PORT_BITS / 4;
@@ -191,6 +191,11 @@ module quercus_utx_tb;
     return token_last[index] - token_first[index] + 1;
   endfunction
 
+  // Generated files open with a comment line that starts with #.
+  function automatic bit is_comment();
+    return token_count > 0 && line_text[token_first[0]] == 8'h23;
+  endfunction
+
   function automatic string shown_line();
     if (token_count == 0)
       return "";
@@ -275,7 +280,7 @@ module quercus_utx_tb;
     while ($fgets(text, file) > 0) begin
       line_number++;
       split_line(text);
-      if (token_count == 0 || line_text[token_first[0]] == 8'h23)
+      if (token_count == 0 || is_comment())
         continue;
       keyword = token(0);
       event_cycle = token_count >= 2 ? decimal_of(token(1)) : -1;
@@ -351,6 +356,8 @@ module quercus_utx_tb;
       end
       payload_line++;
       split_line(text);
+      if (is_comment())
+        token_count = 0;
     end
     value = token_count == 1 && token_length(0) == 4 ? hex_of(token(0), 16) : -1;
     if (value < 0)
@@ -379,6 +386,8 @@ module quercus_utx_tb;
         return;
       burst_line++;
       split_line(text);
+      if (is_comment())
+        token_count = 0;
     end
     start = token_count == 3 && token(0) == "BURST" ? decimal_of(token(1)) : -1;
     length = token_count == 3 ? decimal_of(token(2)) : -1;
@@ -941,7 +950,17 @@ module quercus_utx_tb;
       $display("run %s: clk_core %.4f ns, %0d lanes, %0d grants, %0d beat releases, %0d register accesses, END at cycle %0d",
                test_name, period_ns, LANES, grant_cycle.size(), beats_cycle.size(), access_cycle.size(), end_cycle);
 
-      repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
+      // The core_reset run holds the first half of the initial reset in test mode, where the
+      // reset synchronizers are bypassed, and leaves test mode while both resets are still low.
+      if (test_name == "core_reset") begin
+        test_mode = 1'b1;
+        repeat (CFG_RESET_CYCLES / 2) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        test_mode = 1'b0;
+        repeat (CFG_RESET_CYCLES / 2) @(posedge clk_cfg);
+      end else begin
+        repeat (CFG_RESET_CYCLES) @(posedge clk_cfg);
+      end
       @(negedge clk_cfg);
       rst_cfg_n = 1'b1;
       @(negedge clk_core);
