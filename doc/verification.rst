@@ -55,11 +55,28 @@ the lead-time and overlap bounds unless they test them. The model refuses a case
 meets one of these windows, and the generator then reports the reason and writes no files
 for that case.
 
+The model also refuses a case in which the payload FIFO could hold more than 2040 beats,
+8 short of its 2048 macro beats and 15 short of the 2055 that the interface states. It
+counts every accepted beat until the latest cycle at which its word leaves the FIFO:
+
+* a word that a burst reads leaves at the latest cycle of its read, 8 cycles before the
+  word's first sample reaches the DAC port;
+* a late word, and a word of a grant dropped while no burst reads payload, leaves 8 cycles
+  after it arrives or after the drop, whichever is later;
+* a word of a grant dropped while a burst still reads its payload lies behind that burst's
+  words and leaves at the latest cycle of the burst's last payload read, or 8 cycles after
+  it arrives if that is later. A drop within the window of that last read is refused.
+
+The testbench relies on this count and fails a run in any cycle outside a core reset in
+which a released beat waits while ``fec_ready`` is low. The margin of at least 15 beats
+allows ``fec_ready`` that many cycles to follow a word that has left.
+
 Runs
 ----
 
 Every run is one ``+test=NAME`` of the same testbench. All nine together simulate in
-about 1 s on the RTL.
+1.1 s on the RTL (``rtl_simulation_s`` of the sign-off run below), well inside the 40 s that
+``design.json`` allows.
 
 ============  ===========================================================================
 Run           What it shows
@@ -74,12 +91,21 @@ config        register map, reset values, unmapped and read-only addresses, comm
               and 32 ramp words runs while register reads and writes of both memories
               are issued back to back.
 coefficients  all coefficients reloaded while bursts run back to back, each burst shaped
-              by one whole set
+              by one whole set. Four full-scale sets (all -512, all +511, and -512 and
+              +511 alternating from tap to tap and from tap pair to tap pair) shape
+              payload of constant and alternating symbol runs, which drive every
+              polyphase sum of every rail to both of its ends, ``S = +4096`` and
+              ``-4096`` for taps of -512. The generator checks that the ends are reached.
 grants        late, overlapping, back-to-back and wrapping grants, unsynchronized grants,
               a full queue, and the payload of every dropped grant removed from the
               stream. Burst C joins burst A after the grant between them is dropped.
               A late grant of 3585 words (length bits 11 to 9 set) is followed by a
-              burst that must carry its own payload.
+              burst that must carry its own payload. Last, grant Q (200 words) is dropped
+              while burst P (120 words) reads its payload, with the FIFO at the 2040-beat
+              limit of the model's count throughout. The FEC tops the FIFO up after each of P's reads and
+              refills the 804 beats of Q's words and P's last word from the cycle after
+              the latest cycle of P's last payload read. Burst R (510 words) follows, and
+              ``UNDERRUN`` reads 0.
 underrun      a payload word missing when due, filler sent, the late word removed, the
               burst ending on time
 frequency     frequency word and trim changes between and within bursts, bit-exact. The
@@ -94,7 +120,10 @@ core_reset    core reset in mid-traffic and in mid-access, short and long, zero 
 cfg_reset     configuration reset in mid-access, short and long, bursts unaffected, an
               access in the first cycle after the reset ends, no access repeated. Two
               resets, one short and one long, follow a commit that is the core's odd
-              access since the last reset.
+              access since the last reset. Seven further short resets are each followed
+              by a read that starts in ``clk_cfg`` cycle 0 to 6 after the reset
+              synchronizer releases, and every one must be held and served without
+              ``cfg_err``.
 ============  ===========================================================================
 
 Checks made in every run:
@@ -107,7 +136,9 @@ Checks made in every run:
 * ``cfg_ack`` one cycle long, only for a request, with ``cfg_err`` and the read data
   expected, and read data 0 for a write or an error;
 * every grant accepted, every released beat taken and every access completed by
-  ``END``, with a watchdog and a time-out of 256 ``clk_cfg`` cycles per access.
+  ``END``, with a watchdog and a time-out of 256 ``clk_cfg`` cycles per access;
+* no released beat refused by a low ``fec_ready`` outside a core reset, by the FIFO count
+  above.
 
 Design review cases
 -------------------
@@ -149,21 +180,21 @@ testbench.
 Mutants and coverage
 --------------------
 
-The figures below come from ``signoff run signoff/quercus_utx.toml --only
-lock,design,bench,mutants`` and ``--only coverage`` on the 6-lane RTL, with the default
-mutant draw.
+The figures below come from one run of ``signoff run signoff/quercus_utx.toml --only
+lock,design,bench,mutants,coverage`` on the 6-lane RTL, with the default mutant draw.
+Every check of that run passed.
 
 ===========================  =========================  ==========
 Check                        Result                     Bar
 ===========================  =========================  ==========
 mutants, all modules         29 of 30 caught            26 of 30
 mutants, control logic       20 of 20 caught            14 of 20
-line coverage                709 of 709 lines           90%
-branch coverage              269 of 269 branches        90%
+line coverage                739 of 739 lines           90%
+branch coverage              284 of 284 branches        90%
 ===========================  =========================  ==========
 
-Two further mutants of the draw were proved equivalent and replaced. The survivors of the
-first draw each got a test:
+Two further mutants of the draw were proved equivalent and replaced. The survivors of this
+and earlier draws each got a test:
 
 * a grant length bit 9 stuck at 0, caught by the 3585-word late grant in ``grants``;
 * a ramp memory address bit stuck, caught by the walking address bits in ``config``;
@@ -172,17 +203,49 @@ first draw each got a test:
 * the ramp word register loading in every cycle, and a register access issued in a cycle
   of a burst read, both caught by the accesses during the long burst in ``config``;
 * the configuration side's down flag reset to 0, caught by the commits before the
-  resets in ``cfg_reset``.
+  resets in ``cfg_reset``;
+* the configuration side clearing its down flag while ``core_saw_down`` is low instead of
+  high (``utx_cdc``, the clear of ``config_down``). Counting from cycle 0, the first
+  ``clk_cfg`` cycle after the reset synchronizer releases, the link then comes up in
+  cycle 1 and drops in cycle 2 when ``core_saw_down`` arrives, and the configuration side
+  has stopped holding accesses. A read that starts in cycle 2 completes with ``cfg_err``,
+  where the specification holds every access after a configuration reset until the link
+  is up. The read after the third of the seven short resets in ``cfg_reset`` catches it.
+  On the RTL the link comes up in cycle 5.
 
-One mutant survives. It inverts the condition under which the configuration side clears
-its down flag after its own reset (``utx_cdc``, the clear of ``config_down``). The flag
-then falls in the first cycle after the reset instead of after the handshake, and the link
-shows as up for one ``clk_cfg`` cycle before ``core_saw_down`` arrives. The core has
-already seen the down flag during the reset and returned its toggles to idle, so every
-access is still served once and with the right data. Only a ``LINK`` read accepted in
-exactly that cycle, the second after the reset synchronizer releases, would read 1. The
-specification bounds the link-up time from above (12 ``clk_cfg`` cycles) but gives no
-earliest cycle, so the testbench does not check it.
+We also broke the filter's sum to 13 bits on a copy of the RTL. The full-scale sets in
+``coefficients`` fail it from the first payload cycle of a burst with taps of -512, and
+the committed case before them passed it.
+
+Survivor
+~~~~~~~~
+
+One mutant survives, and we found no test that can catch it. It turns the constant 1 in
+``balance_base > 17'sd1`` into 3 (``utx_payload_fifo``, the ``word_avail`` of a pop
+without a write). After a pop that leaves one or two words, ``word_avail`` then reads 0 for
+the next cycle only, and is right again from the cycle after. The framer reads
+``word_avail`` only in a payload fetch, and a pop is itself a payload fetch, so the wrong
+value could only be used by a fetch in the cycle right after another fetch. The framer's own
+assertion rules that out, and it holds in every run of ``make assert-sim``. No port or
+register can therefore see a difference, and we list the mutant as equivalent at the ports,
+a weakness of the mutant check rather than a gap in the testbench.
+
+Assertion simulation
+--------------------
+
+The FIFO and the framer carry SystemVerilog assertions, which the sign-off bench does not
+enable. ``make assert-sim`` (``tb/assert.mk``) builds the testbench with Verilator
+``--assert --binary --timing`` from the RTL and bench files of ``design.json``, its
+timescale (1ps/100fs), the macro models of the sign-off configuration and the kit's
+Verilog model of its sequential cells (for the clock gate), and runs the nine runs from the
+project root with the plusargs of ``design.json`` and ``+period_ns=0.941`` last. A run
+passes on its ``BENCH PASS`` line with exit status 0 and no ``%Error`` or ``%Warning``
+line, and a fired assertion stops its run with an error.
+
+``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/selftest``, changes the
+FIFO so that owed words are never taken from its stored count, and succeeds only if
+``assert-sim`` then fails with the FIFO's assertion on a pop. It did so in ``grants``,
+``underrun`` and ``core_reset``. On the RTL every run passed, in about 1.3 s for all nine.
 
 Not checked
 -----------
@@ -192,3 +255,11 @@ Not checked
 * Register reads of ``TIME``, which are taken with any value.
 * Lane counts other than 6 in the committed cases. The generator and the model serve 8,
   but the RTL is built and checked at 6 only.
+* The cycle at which ``fec_ready`` rises after a word leaves the FIFO. The refused-beat
+  check allows 15 cycles. On a copy of the RTL that hands the words of a dropped grant
+  over 20 cycles after the burst's last payload read, ``grants`` failed on a refused beat
+  in the case of grants P, Q and R and nowhere else. With 10 cycles it passed.
+* The reads in ``cfg_reset`` that start in a given ``clk_cfg`` cycle after a reset are
+  placed from the testbench's clock phases, which ``model/gen_cases.py`` mirrors (its
+  bench clock constants). A change of the testbench's clocks must be made there too, or the
+  reads fall in other cycles and still pass.

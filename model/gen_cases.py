@@ -197,6 +197,62 @@ def random_coefficients(rng, limit):
     return tuple(rng.randint(-limit, limit - 1) for _ in range(16))
 
 
+# Full-scale taps. Eight taps of -512 against eight equal symbols give S = +4096 or -4096, the
+# ends of the specification's range, so a 13-bit sum wraps. The last two sets alternate the sign
+# from tap to tap, within one polyphase branch or between the two.
+FULL_SCALE_SETS = [
+    (-512,) * 16,
+    (511,) * 16,
+    tuple(-512 if tap % 2 == 0 else 511 for tap in range(16)),
+    tuple(-512 if tap % 4 < 2 else 511 for tap in range(16)),
+]
+
+# Beats that hold every rail at one sign (FFFF, 0000), give I and Q (5555, AAAA) or X and Y
+# (00FF, FF00) opposite signs, or alternate the sign from symbol to symbol (3333, CCCC).
+FULL_SCALE_BEATS = (0xFFFF, 0x0000, 0x5555, 0xAAAA, 0x00FF, 0xFF00, 0x3333, 0xCCCC)
+
+
+def full_scale_payload(rng, length):
+    # Two words of one beat value, 32 symbols, fill the filter's eight-symbol memory well past
+    # full, and a random word between runs changes the sign.
+    beats = []
+    for word in range(length):
+        if word % 3 == 2:
+            beats += [rng.getrandbits(16) for _ in range(4)]
+        else:
+            beats += [FULL_SCALE_BEATS[(word // 3) % len(FULL_SCALE_BEATS)]] * 4
+    return beats
+
+
+def check_full_scale(bursts):
+    """Require that the payload shaped by each full-scale set drives every polyphase sum of every
+    rail to both of its ends, plus and minus the branch's sum of tap magnitudes."""
+    for taps in FULL_SCALE_SETS:
+        reached = set()
+        for coefficients, beats in bursts:
+            if coefficients != taps:
+                continue
+            words = [sum(beat << (16 * q) for q, beat in enumerate(beats[first:first + 4]))
+                     for first in range(0, len(beats), 4)]
+            symbols = [[], []]
+            for word in words:
+                x, y = model.word_symbols("payload", word, None)
+                symbols[0] += x
+                symbols[1] += y
+            for rail in range(4):
+                signs = [1 - 2 * pair[rail % 2] for pair in symbols[rail // 2]]
+                sums = model.filter_sums(signs, taps, 2 * len(signs))
+                for phase in (0, 1):
+                    reached.add((rail, phase, max(sums[phase::2])))
+                    reached.add((rail, phase, min(sums[phase::2])))
+        for phase in (0, 1):
+            end = sum(abs(tap) for tap in taps[phase::2])
+            for rail in range(4):
+                if (rail, phase, end) not in reached or (rail, phase, -end) not in reached:
+                    raise CaseError("coefficients: the full-scale set %s leaves a sum short of +-%d"
+                                    % (taps[:4], end))
+
+
 # CASES
 
 def build_workload():
@@ -357,14 +413,16 @@ def build_coefficients():
     ready = case.cfg_free() + 20
 
     length = 100
-    count = 20
+    count = 36
     span = cycles_of(first, length)
     starts = [ready + 300 + index * span for index in range(count)]
     sets = [first.coefficients,
             random_coefficients(case.rng, 512),
             tuple(tap // 3 for tap in model.DEFAULT_COEFFICIENTS),
             tuple(-tap for tap in model.DEFAULT_COEFFICIENTS)]
+    sets += FULL_SCALE_SETS
     plans = [first] * count
+    full_scale = []
     writes_from = starts[0] + 30
     current = first
     for coefficients in sets[1:]:
@@ -381,8 +439,13 @@ def build_coefficients():
     for index in range(count):
         present = ready if index < 2 else starts[index - 1] - 60
         release = ready if index < 2 else starts[index - 2]
-        case.beats(release, 4 * length)
+        values = None
+        if plans[index].coefficients in FULL_SCALE_SETS:
+            values = full_scale_payload(case.rng, length)
+            full_scale.append((plans[index].coefficients, values))
+        case.beats(release, 4 * length, values)
         case.grant(present, starts[index], length, settings=plans[index])
+    check_full_scale(full_scale)
 
     case.read(model.REG_BURSTS, starts[-1] + span + 40)
     case.read(model.REG_UNDERRUN)
@@ -477,6 +540,32 @@ def build_grants(sync_value):
     case.grant(long_cycle + 1, z_start, short)
     case.read(model.REG_DROP_LATE, z_start + short_span + 40)
     case.read(model.REG_BURSTS)
+
+    # Dropped grant behind a burst with the FIFO at the case's limit
+    # Grant Q is dropped while burst P reads its payload, so Q's words lie behind P's and take
+    # FIFO space until P's last payload read. The FEC tops the FIFO up after each of P's reads
+    # and refills the space of Q's words right after the latest cycle of P's last read, which
+    # must be taken without a refused beat. R then carries its own words.
+    limit_words = (model.FIFO_BEATS - 8) // 4
+    p_length = 120
+    q_length = 200
+    r_length = limit_words
+    fill_cycle = z_start + short_span + 200
+    case.beats(fill_cycle, 4 * limit_words)
+    p_start = fill_cycle + 4 * limit_words + 200
+    p_span = cycles_of(settings, p_length)
+    case.grant(fill_cycle + 10, p_start, p_length)
+    case.grant(p_start + 20, p_start + 100, q_length, fate="overlap")
+    r_start = p_start + p_span + 4 * (q_length + 1) + 100
+    case.grant(p_start + 21, r_start, r_length)
+    last_reads = [p_start + model.START_LATENCY + (16 * (settings.preamble_words + index)) // (LANES // 2) - 8
+                  for index in range(p_length)]
+    for read in last_reads[:-1]:
+        case.beats(read + 1, 4)
+    case.beats(last_reads[-1] + 1, 4 * (q_length + 1))
+    finish = r_start + cycles_of(settings, r_length) + 40
+    for address in (model.REG_UNDERRUN, model.REG_DROP_OVERLAP, model.REG_BURSTS):
+        case.read(address, finish)
     return case, wrap_cycle - (sync_cycle + 3)
 
 
@@ -757,6 +846,15 @@ def build_cfg_reset():
     case.write(model.REG_PREAMBLE_WORDS, 0x05, fourth.release)
     case.read(model.REG_PREAMBLE_WORDS)
 
+    # Accesses in each of the first clk_cfg cycles after a reset
+    # Each short reset is followed by one read that starts in cycle k after the reset
+    # synchronizer releases. Every such read is held until the link is up and served without
+    # error, also one that starts after a link that came up too early has gone down again.
+    for k in range(7):
+        start = case.cfg_free() + 40
+        case.cfg_reset(start, SHORT_RESET_PS)
+        case.read(model.REG_PREAMBLE_WORDS, bench_cfg_issue_cycle(start, SHORT_RESET_PS, k))
+
     for index in range(count):
         present = ready if index < 2 else starts[index - 1] - 60
         release = ready if index < 2 else starts[index - 2]
@@ -770,6 +868,30 @@ def build_cfg_reset():
                     model.REG_BURSTS, model.REG_UNDERRUN, model.REG_LINK):
         case.read(address, finish if address == model.REG_TX_GAIN else None)
     return case
+
+
+# BENCH CLOCKS
+# Times in units of 100 fs, as the testbench sets up its clocks. The first rising edge of
+# clk_core comes half a period after time 0 and that of clk_cfg 4000 ps after a 1733.3 ps
+# offset. Both resets are released after four rising edges of clk_cfg, at its next falling
+# edge and then the next falling edge of clk_core, and cycle 0 starts at the rising edge of
+# clk_core after that.
+BENCH_CORE_HALF = 4705
+BENCH_CFG_PERIOD = 80000
+BENCH_CFG_FIRST_RISE = 17333 + BENCH_CFG_PERIOD // 2
+BENCH_RELEASE_FALL = BENCH_CFG_FIRST_RISE + 3 * BENCH_CFG_PERIOD + BENCH_CFG_PERIOD // 2
+BENCH_CYCLE_ZERO = (BENCH_RELEASE_FALL // (2 * BENCH_CORE_HALF) + 1) * 2 * BENCH_CORE_HALF + BENCH_CORE_HALF
+
+
+def bench_cfg_issue_cycle(reset_cycle, picoseconds, k):
+    """Return the cycle of an access that the testbench issues in clk_cfg cycle k after the
+    reset synchronizer of the configuration domain releases (two rising edges of clk_cfg after
+    rst_cfg_n rises)."""
+    period = BENCH_CFG_PERIOD
+    release = BENCH_CYCLE_ZERO + (2 * reset_cycle + 1) * BENCH_CORE_HALF + 10 * picoseconds
+    first_rise = release - (release - BENCH_CFG_FIRST_RISE) % period + period
+    issue = first_rise + (k + 1) * period + period // 2
+    return (issue - period - BENCH_CYCLE_ZERO) // (2 * BENCH_CORE_HALF)
 
 
 def core_accesses_since_reset(case):

@@ -241,8 +241,8 @@ def word_symbols(kind, value_x, value_y):
     return x, y
 
 
-def filter_rail(signs, coefficients, sample_count):
-    outputs = []
+def filter_sums(signs, coefficients, sample_count):
+    sums = []
     for sample in range(sample_count):
         symbol = sample >> 1
         phase = sample & 1
@@ -250,8 +250,12 @@ def filter_rail(signs, coefficients, sample_count):
         for i in range(8):
             if symbol - i >= 0:
                 total += coefficients[2 * i + phase] * signs[symbol - i]
-        outputs.append(filter_output(total))
-    return outputs
+        sums.append(total)
+    return sums
+
+
+def filter_rail(signs, coefficients, sample_count):
+    return [filter_output(total) for total in filter_sums(signs, coefficients, sample_count)]
 
 
 def burst_samples(settings, words, ramp_memory, frequencies, lanes=8):
@@ -894,6 +898,27 @@ class Simulation:
     def word_due_cycle(self, grant, position):
         return grant.start_cycle + START_LATENCY + (16 * position) // (self.lanes // 2)
 
+    def last_payload_due(self, grant):
+        layout = burst_layout(grant.settings, grant.event.length)
+        position = max(index for index, (kind, _) in enumerate(layout) if kind == "payload")
+        return self.word_due_cycle(grant, position)
+
+    def behind_burst(self, grant, burst):
+        """Return the latest cycle of the last payload read of the burst that a dropped grant's
+        words wait behind, or None if the grant was dropped after that read."""
+        if burst is None:
+            return None
+        due = self.last_payload_due(burst)
+        cut = self.truncation(burst)
+        if cut is not None and cut <= due - 8:
+            return None
+        if grant.evaluate_lo > due - 8:
+            return None
+        if grant.evaluate_hi + 1 >= due - 20:
+            self.fail("grant %d is dropped within the last payload read of grant %d"
+                      % (grant.index, burst.index))
+        return due - 8
+
     def check_fifo(self, streams, times, free_cycles):
         for epoch_index, stream in enumerate(streams):
             freed = sorted(free_cycles.get(epoch_index, []))
@@ -976,6 +1001,7 @@ class Simulation:
         streams = self.epoch_streams(times)
         free_cycles = {}
         bursts = []
+        last_armed = {}
         for grant in self.grants:
             if grant.sync or grant.fate in ("", "cleared"):
                 continue
@@ -983,12 +1009,18 @@ class Simulation:
             stream = streams[grant.epoch]
             words = self.payload_words(grant, stream, times)
             if grant.fate != "armed":
+                behind = self.behind_burst(grant, last_armed.get(grant.epoch))
                 for complete, _ in words:
-                    if complete is not None:
-                        free_cycles.setdefault(grant.epoch, []).append(
-                            max(complete, grant.evaluate_hi) + 8)
+                    if complete is None:
+                        continue
+                    if behind is None:
+                        free = max(complete, grant.evaluate_hi) + 8
+                    else:
+                        free = max(complete + 8, behind)
+                    free_cycles.setdefault(grant.epoch, []).append(free)
                 continue
             bursts.append(self.build_burst(grant, epoch, words, free_cycles))
+            last_armed[grant.epoch] = grant
         self.check_fifo(streams, times, free_cycles)
         for result in results:
             self.resolve_read(result)

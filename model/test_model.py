@@ -168,3 +168,33 @@ def test_ambiguous_grant_is_refused():
     ]
     with pytest.raises(model.AmbiguousCase):
         model.simulate(events, [])
+
+
+# PAYLOAD FIFO
+
+def dropped_behind_burst(release_cycle):
+    """Burst A reads 100 words while the 300 words of dropped grant B wait behind them in a full
+    FIFO, and 150 further words for grant C are released at release_cycle."""
+    beats = model.FIFO_BEATS - 8
+    extra = 4 * 150
+    a_start = beats + 300
+    a_cycles = model.burst_cycles(Settings(preamble_words=0, ramp_words=0), 100, lanes=6)
+    events = small_burst_setup() + [
+        Event("GRANT", 40, start=0, length=0),
+        Event("BEATS", 50, count=beats),
+        Event("GRANT", 600, start=a_start - 43, length=100),
+        Event("GRANT", a_start + 10, start=a_start + 100 - 43, length=300),
+        Event("GRANT", a_start + 11, start=a_start + a_cycles + 1000 - 43,
+              length=(beats + extra) // 4 - 400),
+        Event("BEATS", release_cycle, count=extra),
+        Event("END", a_start + 6000),
+    ]
+    events.sort(key=lambda event: event.cycle)
+    return model.simulate(events, [0] * (beats + extra), 6)
+
+
+def test_dropped_words_hold_space_until_the_last_read():
+    with pytest.raises(model.AmbiguousCase, match="FIFO may fill"):
+        dropped_behind_burst(model.FIFO_BEATS + 400)
+    result = dropped_behind_burst(model.FIFO_BEATS + 1000)
+    assert [grant.fate for grant in result.grants] == ["sync", "armed", "overlap", "armed"]

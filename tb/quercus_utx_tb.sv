@@ -20,6 +20,7 @@ module quercus_utx_tb;
   localparam int FREQ_LATENCY = 13;
   localparam int PHASE_MIN_CODE = 16;         // smallest sample magnitude used for the phase
   localparam int PHASE_MIN_PAIRS = 1024;
+  localparam int FIFO_SPARE_BEATS = 15;       // 2055 beats held, at most 2040 released into it
   localparam real PI = 3.14159265358979323846;
 
   // Each end of a run may be off the ideal rotation by half a sine table bin (pi/256) plus the
@@ -520,6 +521,7 @@ module quercus_utx_tb;
   int beats_index = 0;
   int beats_released = 0;
   int beats_sent = 0;
+  int refused_beats = 0;
   bit beat_loaded = 1'b0;
   logic [15:0] beat_value = '0;
 
@@ -538,6 +540,11 @@ module quercus_utx_tb;
       if (fec_ready === 1'b1) begin
         beats_sent++;
         beat_loaded = 1'b0;
+      end else if (!core_reset_now && !core_reset_before) begin
+        refused_beats++;
+        if (refused_beats == 1)
+          fail($sformatf("cycle %0d: beat %0d refused, fec_ready low although the case keeps the FIFO %0d beats short of full",
+                         cycle, beats_sent, FIFO_SPARE_BEATS));
       end
     end else begin
       fec_valid = 1'b0;
@@ -894,6 +901,8 @@ module quercus_utx_tb;
       fail($sformatf("END at cycle %0d with %0d grants not accepted", cycle, grant_cycle.size() - grant_index));
     if (beats_sent < beats_released)
       fail($sformatf("END at cycle %0d with %0d released beats not accepted", cycle, beats_released - beats_sent));
+    if (refused_beats > 0)
+      fail($sformatf("END at cycle %0d: %0d cycles with a released beat refused", cycle, refused_beats));
     if (burst_loaded)
       fail($sformatf("END at cycle %0d before burst %0d from cycle %0d has been sent", cycle, burst_number, burst_start));
     if (mismatch_cycles > 0)
