@@ -21,23 +21,21 @@ module utx_rotator (
   endfunction
 
   logic [11:0] sine_negated;
-  logic [17:0] rows_i [9];
-  logic [17:0] rows_q [9];
+  logic [8:0][17:0] rows_i;
+  logic [8:0][17:0] rows_q;
 
   assign sine_negated = sine ^ 12'b100_100_100_100;
 
+  function automatic logic [17:0] completion(input logic [11:0] digits, input int position);
+    return (position == 0) ? 18'd0 : 18'(digits[3*position-1]) << (2 * position - 2);
+  endfunction
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      rows_i[j] = booth_row(in_i, cosine[3*j +: 3], j);
-      rows_i[4+j] = booth_row(in_q, sine_negated[3*j +: 3], j);
-      rows_q[j] = booth_row(in_q, cosine[3*j +: 3], j);
-      rows_q[4+j] = booth_row(in_i, sine[3*j +: 3], j);
-    end
-    for (int j = 0; j < 3; j++) begin
-      rows_i[j+1][2*j] = cosine[3*j+2];
-      rows_i[j+5][2*j] = sine_negated[3*j+2];
-      rows_q[j+1][2*j] = cosine[3*j+2];
-      rows_q[j+5][2*j] = sine[3*j+2];
+      rows_i[j] = booth_row(in_i, cosine[3*j +: 3], j) | completion(cosine, j);
+      rows_i[4+j] = booth_row(in_q, sine_negated[3*j +: 3], j) | completion(sine_negated, j);
+      rows_q[j] = booth_row(in_q, cosine[3*j +: 3], j) | completion(cosine, j);
+      rows_q[4+j] = booth_row(in_i, sine[3*j +: 3], j) | completion(sine, j);
     end
     rows_i[8] = {10'd0, cosine[11] & sine_negated[11], cosine[11] ^ sine_negated[11], 6'd0};
     rows_q[8] = {10'd0, cosine[11] & sine[11], cosine[11] ^ sine[11], 6'd0};
@@ -52,7 +50,7 @@ module utx_rotator (
     return {carry, sum};
   endfunction
 
-  function automatic logic [35:0] reduce(input logic [17:0] rows [9]);
+  function automatic logic [35:0] reduce(input logic [8:0][17:0] rows);
     logic [35:0] first [3];
     logic [35:0] second [2];
     logic [35:0] third;
