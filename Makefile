@@ -20,8 +20,10 @@ SYNTH_INPUTS = $(RTL_FILES) $(FLOW_COMMON) flow/lib/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(OPENROAD_COMMON) flow/lib/floorplan.tcl \
 	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl
 SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) flow/lib/scan.tcl
-PLACE_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) \
-	flow/lib/place.tcl flow/lib/stitch.tcl flow/constraints/quercus_utx_func.sdc
+GLOBAL_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) \
+	flow/lib/global_place.tcl flow/lib/stitch.tcl flow/constraints/$(DESIGN)_func.sdc
+PLACE_INPUTS = $(FLOW_BUILD)/3_global.odb $(OPENROAD_COMMON) flow/lib/place.tcl flow/lib/path_groups.tcl \
+	flow/constraints/$(DESIGN)_func.sdc
 
 # A stage runs again when the content of its inputs or the tool versions change, never for a date
 # alone: its stamp holds their checksums and is rewritten only when they differ.
@@ -43,11 +45,13 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan place check-floorplan signoff-early flow-clean FORCE
+.PHONY: synth floorplan scan global place check-place check-floorplan check-floorplan-selftest \
+	check-place-selftest ci-place signoff-early flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/3_scan.odb
+global: $(FLOW_BUILD)/3_global.odb
 place: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/1_synth.md5: $(SYNTH_INPUTS) FORCE
@@ -68,19 +72,75 @@ $(FLOW_BUILD)/3_scan.md5: $(SCAN_INPUTS) FORCE
 $(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/scan.tcl,3_scan)
 
+$(FLOW_BUILD)/3_global.md5: $(GLOBAL_INPUTS) FORCE
+	$(call content_stamp,$(GLOBAL_INPUTS))
+
+$(FLOW_BUILD)/3_global.odb: $(FLOW_BUILD)/3_global.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/global_place.tcl,3_global)
+
 $(FLOW_BUILD)/3_place.md5: $(PLACE_INPUTS) FORCE
 	$(call content_stamp,$(PLACE_INPUTS))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/place.tcl,3_place)
 
+# CHECKS
+MODES = func shift
+SELFTEST = $(FLOW_BUILD)/selftest
+
+check-place: $(FLOW_BUILD)/3_place.odb
+	@for mode in $(MODES); do CHECK_MODE=$$mode $(OPENROAD_RUN) flow/check_sdc.tcl || exit 1; done
+	$(OPENROAD_RUN) flow/check_place.tcl
+
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) flow/check_floorplan.tcl
 
+# Each check must fail on a damaged copy of its input: a database, the settings or an SDC. A case
+# names the check and the damage.
+define selftest
+	@mkdir -p $(SELFTEST)
+	@for case in $(1); do \
+		check=$${case%%:*}; damage=$${case#*:}; \
+		DAMAGE=$$damage $(OPENROAD_RUN) flow/damage.tcl > $(SELFTEST)/$$damage.damage.log 2>&1 \
+			|| { tail -5 $(SELFTEST)/$$damage.damage.log; echo "$$damage: the damaged copy was not made"; exit 1; }; \
+		case $$damage in \
+			settings) copy="CHECK_SETTINGS=$(SELFTEST)/settings.tcl" ;; \
+			sdc_*) copy="CHECK_SDC=$(SELFTEST)/$$damage.sdc CHECK_MODE=func" ;; \
+			*) copy="CHECK_PLACED_DB=$(SELFTEST)/$$damage.odb CHECK_MODE=func" ;; \
+		esac; \
+		env $$copy $(OPENROAD_RUN) flow/check_$$check.tcl > $(SELFTEST)/$$damage.log 2>&1; \
+		status=$$?; \
+		grep '^FAIL' $(SELFTEST)/$$damage.log | sed "s/^/$$damage: /"; \
+		if [ $$status -eq 0 ]; then echo "$$damage: check_$$check passed a damaged input"; exit 1; fi; \
+		grep -q '^FAIL' $(SELFTEST)/$$damage.log || { echo "$$damage: check_$$check stopped without a finding"; exit 1; }; \
+	done
+	@echo "every damaged input failed its check"
+endef
+
+check-floorplan-selftest: $(FLOW_BUILD)/3_place.odb
+	$(call selftest,floorplan:macro_flip floorplan:pin_side floorplan:channel floorplan:chain_end floorplan:settings)
+
+check-place-selftest: $(FLOW_BUILD)/3_place.odb
+	$(call selftest,place:macro_overlap place:supply_open sdc:sdc_unmatched sdc:sdc_unconstrained)
+
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early
+
+ci-place: check-place check-floorplan check-floorplan-selftest check-place-selftest signoff-early
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+# TESTS
+# The README's test command: the model's own tests, then the sign-off run of the bench and
+# its mutants and coverage on the RTL.
+.PHONY: test
+test:
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff_test
+
+-include flow/backend.mk
+-include tests/checks.mk
+-include tb/assert.mk

@@ -36,3 +36,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after placement"
+
+# PORTS
+# The locked limits budget the scan ports in shift mode. In functional mode they keep the
+# same shares, and the clock, reset and test inputs get the driver of every other input.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"

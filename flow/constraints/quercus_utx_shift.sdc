@@ -12,9 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode: test controls active
+# Shift mode: the reset ports drive the resets past their synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: scan flops shift from SI
+# Shift mode: scan flops shift from SI, clock gates stay open
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
@@ -31,7 +31,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 5 [get_ports dac_*]
 
-# CLK_CORE PORTS
+# CLK_CORE: FEC
 set core [at_mean_arrival clk_core]
 set fec_inputs [get_ports {fec_data* fec_valid grant_data* grant_valid}]
 set fec_outputs [get_ports {fec_ready grant_ready}]
@@ -39,10 +39,16 @@ set_input_delay {*}$core -min 0 $fec_inputs
 set_input_delay {*}$core -max [expr {0.45 * $core_period}] $fec_inputs
 set_output_delay {*}$core -min 0 $fec_outputs
 set_output_delay {*}$core -max [expr {0.45 * $core_period}] $fec_outputs
+
+# CLK_CORE: DAC
 set_output_delay {*}$core -min 0 [get_ports dac_*]
 set_output_delay {*}$core -max [expr {0.35 * $core_period}] [get_ports dac_*]
+
+# CLK_CORE: RECEIVE DSP
 set_input_delay {*}$core -min 0 [get_ports freq_*]
 set_input_delay {*}$core -max [expr {0.55 * $core_period}] [get_ports freq_*]
+
+# CLK_CORE: SCAN CHAINS 0 TO 14
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -54,7 +60,7 @@ set_input_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_inputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$core -max [expr {0.40 * $core_period}] $core_scan_outputs
 
-# CLK_CFG PORTS
+# CLK_CFG: REGISTER PORT
 set cfg [at_mean_arrival clk_cfg]
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata*}]
 set cfg_outputs [get_ports {cfg_rdata* cfg_ack cfg_err}]
@@ -62,15 +68,18 @@ set_input_delay {*}$cfg -min 0 $cfg_inputs
 set_input_delay {*}$cfg -max [expr {0.40 * $cfg_period}] $cfg_inputs
 set_output_delay {*}$cfg -min 0 $cfg_outputs
 set_output_delay {*}$cfg -max [expr {0.40 * $cfg_period}] $cfg_outputs
+
+# CLK_CFG: SCAN CHAIN 15
 set_input_delay {*}$cfg -min 0 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg -max [expr {0.40 * $cfg_period}] [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg -min 0 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg -max [expr {0.40 * $cfg_period}] [get_ports {scan_out[15]}]
 
 # RESETS
-# Asynchronous assertion into utx_reset_sync: bounded to one core period instead of a port budget
+# The reset ports bypass their synchronizers in test mode and reach every register's synchronous
+# reset: bounded to one shift period, as they carry no port budget
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
-# Release is synchronized by utx_reset_sync, so the raw reset has no hold requirement
+# The tester holds the resets steady while it shifts, so the raw reset has no hold requirement
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # CROSSINGS

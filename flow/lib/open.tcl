@@ -29,11 +29,11 @@ proc read_physical {} {
 # The kit's correlated RC, plus the extraction rules' M8 and M9 resistance, which the kit leaves
 # at zero and which stops the drop analysis with PSM-0021.
 proc set_parasitics {} {
-    global platform_dir
+    global platform_dir signal_layers clock_layers
     source $platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
 proc find_macros {} {
@@ -46,8 +46,11 @@ proc find_macros {} {
     return $found
 }
 
+# Cells that placement and repair add come without supply connections, so every stage connects
+# them before it saves.
 proc save_stage {name} {
     global out
+    global_connect
     write_db $out/$name.odb.tmp
     file rename -force $out/$name.odb.tmp $out/$name.odb
 }

@@ -1,45 +1,28 @@
 source flow/lib/open.tcl
-source $out/1_synth.scopes.tcl
-read_db $out/3_scan.odb
+read_db $out/3_global.odb
 set block [ord::get_db_block]
 read_libraries SS
-read_sdc flow/constraints/quercus_utx_func.sdc
+read_sdc $func_sdc
+# The flow leaves scan_en free, so that its net keeps the buffer tree that placement gave it and
+# the shift paths are timed, while sign-off holds it in each mode.
+unset_case_analysis [get_ports $scan_enable]
 set_parasitics
 set_dont_use $dont_use
 
-# SLVT is kept for timing repair, because of the leakage cap on its share of cells.
-set restricted {}
-foreach flavour $repair_flavours_restricted {
-    lappend restricted {*}[get_lib_cells *_ASAP7_75t_$flavour]
-}
-set_dont_use $restricted
-
-# GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
-
-# SCAN CHAINS
-source flow/lib/stitch.tcl
-
-# PORT BUFFERS
-# buffer_ports passes over inputs under case analysis, so the test controls get theirs by hand.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port {test_mode scan_en} {
-    set net [[$block findBTerm $port] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
-        insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
-            -buffer_name ${port}_buffer -net_name ${port}_buffered
-    }
-}
-
-# REPAIR
+# TIMING REPAIR
+# SLVT, kept out of placement and electrical repair, is open to timing repair alone.
 estimate_parasitics -placement
-repair_design
-unset_dont_use $restricted
-repair_timing -setup -repair_tns 100
-set_dont_use $restricted
+repair_timing -setup -repair_tns $repair_tns
 
 # LEGALIZATION
-detailed_placement
+# The payload pins stand over the macro channel, which has no rows, so their port buffers must
+# travel about 45 um down to the spine, beyond the legalizer's default reach.
+detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+
+# A second round recovers the slack that legalization cost.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $repair_tns
+detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
@@ -78,9 +61,15 @@ puts $report [format "utilization %.4f" [expr {($cell_area + $macro_area) / $cor
 puts $report [format "wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $report [format "tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 close $report
+source flow/lib/path_groups.tcl
+report_path_groups $out/reports/3_place.units.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/3_place.paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/3_place.electrical.txt
 
 save_stage 3_place
 
-gui::show "save_image -width 2400 $out/reports/3_place.png" false
+gui::show [join [list \
+    "gui::set_display_controls {Nets/Power} visible false" \
+    "gui::set_display_controls {Nets/Ground} visible false" \
+    "gui::set_display_controls {Instances/Physical/*} visible false" \
+    "save_image -width 2400 $out/reports/3_place.png"] "\n"] false

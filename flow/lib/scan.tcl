@@ -9,7 +9,6 @@ read_db $out/2_floorplan.odb
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $scan_enable] getNet]
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
@@ -22,7 +21,6 @@ foreach inst [$block getInsts] {
         }
     }
     if {$excluded} {
-        incr kept
         continue
     }
     set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
@@ -42,7 +40,6 @@ global_connect
 
 set report [open $out/reports/3_scan.txt w]
 puts $report "scan_flops $swapped"
-puts $report "unscanned_reset_synchronizer_flops $kept"
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|SDF)} $master]} {
@@ -52,5 +49,13 @@ foreach inst [$block getInsts] {
 dict for {master count} $registers {
     puts $report "$master $count"
 }
+# Reset synchronizers are the only flops left without scan, plain or with an asynchronous reset.
+set unscanned 0
+dict for {master count} $registers {
+    if {![string match SDF* $master]} {
+        incr unscanned $count
+    }
+}
+puts $report "unscanned_flops $unscanned"
 close $report
 save_stage 3_scan

@@ -6,14 +6,20 @@ set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 set middle [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 
-proc find_macro {master_name instance_name} {
+# A macro is found by its master and the wrapper instance that holds it, wherever the wrapper sits
+# in the hierarchy (u_framer.u_pattern_x.u_macro).
+proc find_macro {master_name wrapper} {
+    set found {}
     foreach inst [find_macros] {
         if {[[$inst getMaster] getName] eq $master_name
-            && [regexp "(^|\[./\])$instance_name\$" [$inst getName]]} {
-            return $inst
+            && $wrapper in [split [$inst getName] ./]} {
+            lappend found $inst
         }
     }
-    error "no $master_name instance named *$instance_name"
+    if {[llength $found] != 1} {
+        error "[llength $found] $master_name instances under $wrapper, expected one"
+    }
+    return [lindex $found 0]
 }
 
 proc width_of {inst} {
@@ -126,18 +132,20 @@ set north [expand_pins $pin_order(north)]
 place_span [lsearch -all -inline -glob $north grant_*] north $pin_layer_north $cluster_left $channel_left
 place_span [lsearch -all -inline -regexp $north {^(fec_|clk_core)}] north $pin_layer_north $channel_left $channel_right
 
-# Each slice takes a quarter of the core beside the cluster, with its samples of every rail directly south.
+# The slices split the core on either side of the cluster evenly, with the samples of every rail
+# of slice k directly south of it.
 set south [expand_pins $pin_order(south)]
-set west_slices [expr {($cluster_left - $macro_halo - $core_left) / 4.0}]
-set east_slices [expr {($core_right - $cluster_right - $macro_halo) / 4.0}]
-for {set slice 0} {$slice < 8} {incr slice} {
-    if {$slice < 4} {
+set west_lanes [expr {$lanes / 2}]
+set east_lanes [expr {$lanes - $west_lanes}]
+set west_slices [expr {($cluster_left - $macro_halo - $core_left) / double($west_lanes)}]
+set east_slices [expr {($core_right - $cluster_right - $macro_halo) / double($east_lanes)}]
+for {set slice 0} {$slice < $lanes} {incr slice} {
+    if {$slice < $west_lanes} {
         set from [expr {$core_left + $slice * $west_slices}]
-        set to [expr {$from + $west_slices}]
     } else {
-        set from [expr {$cluster_right + $macro_halo + ($slice - 4) * $east_slices}]
-        set to [expr {$from + $east_slices}]
+        set from [expr {$cluster_right + $macro_halo + ($slice - $west_lanes) * $east_slices}]
     }
+    set to [expr {$from + ($slice < $west_lanes ? $west_slices : $east_slices)}]
     set pins {}
     foreach pin $south {
         if {[regexp {^dac_\w+\[(\d+)\]$} $pin -> bit] && $bit / 8 == $slice} {

@@ -6,7 +6,7 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # M8 and M9 belong to the supply alone, and the M9 straps are the block's supply pins.
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

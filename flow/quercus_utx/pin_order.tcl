@@ -7,16 +7,24 @@ set pin_order(north) {
 }
 
 # SOUTH EDGE, WEST TO EAST
-set pin_order(south) {
-    dac_xi[0:7]   dac_xq[0:7]   dac_yi[0:7]   dac_yq[0:7]
-    dac_xi[8:15]  dac_xq[8:15]  dac_yi[8:15]  dac_yq[8:15]
-    dac_xi[16:23] dac_xq[16:23] dac_yi[16:23] dac_yq[16:23]
-    dac_xi[24:31] dac_xq[24:31] dac_yi[24:31] dac_yq[24:31]
-    dac_burst
-    dac_xi[32:39] dac_xq[32:39] dac_yi[32:39] dac_yq[32:39]
-    dac_xi[40:47] dac_xq[40:47] dac_yi[40:47] dac_yq[40:47]
-    dac_xi[48:55] dac_xq[48:55] dac_yi[48:55] dac_yq[48:55]
-    dac_xi[56:63] dac_xq[56:63] dac_yi[56:63] dac_yq[56:63]
+# Slice k owns bits 8k to 8k+7 of every rail, and dac_burst stands between the west and east
+# slices. The lane count is the width of dac_xi in the design, in bytes.
+set lanes 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match {dac_xi\[*\]} [$bterm getName]]} {
+        incr lanes
+    }
+}
+set lanes [expr {$lanes / 8}]
+set pin_order(south) {}
+for {set slice 0} {$slice < $lanes} {incr slice} {
+    if {$slice == $lanes / 2} {
+        lappend pin_order(south) dac_burst
+    }
+    set low [expr {8 * $slice}]
+    foreach rail {xi xq yi yq} {
+        lappend pin_order(south) "dac_$rail\[$low:[expr {$low + 7}]\]"
+    }
 }
 
 # WEST EDGE, NORTH TO SOUTH

@@ -1,6 +1,13 @@
 set design quercus_utx
 set macros {fakeram_256x64 fakeram7_256x32 fakeram7_64x28}
 
+# MODES
+set modes {
+    func flow/constraints/quercus_utx_func.sdc
+    shift flow/constraints/quercus_utx_shift.sdc
+}
+set func_sdc [dict get $modes func]
+
 # SYNTHESIS
 set clock_period 941                        ;# clk_core in ps
 set synth_flavours {R L}
@@ -20,13 +27,19 @@ set pin_layer_north M5
 set pin_layer_south M5
 set pin_layer_west M4
 set pin_depth 0.5
+set supply_pin_layer M9
 
 # SCAN
 set scan_enable scan_en
 set core_chains 15
-set scan_clocks {clk_core clk_cfg}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
 
 # PLACEMENT
 set place_flavours {R L SL}
 set repair_flavours_restricted {SL}
 set place_density 0.62
+set repair_tns 100
+set legalize_reach 60                       ;# um
