@@ -425,31 +425,33 @@ shadow and register banks on their write enables.
 Floorplan
 ---------
 
-At 50,000 cells we expect about 6,400 um2 of standard cells and 2,190 um2 of macros, so
-54% utilization gives a core of about 252 by 63 um. The outline is set from the first
-synthesis and frozen at RTL freeze.
+The first synthesis at 6 lanes with the restructured datapath gave 46,668 cells of
+6,300 um2, and the five macros take 2,194.5 um2. At 54% starting utilization the core is
+253.80 by 61.83 um inside a die of 255.96 by 63.99 um, with a 1.08 um margin all round
+(run ``place-6lanes``). The outline is fixed from RTL freeze on.
 
 ::
 
-  north  fec_*, grant_*, clk_core over the middle
+  north  grant_* over PX and F0, fec_* and clk_core over the channel
   +-----------+-----------+----------------------------------+-----------+-----------+
-  | slice 0   | slice 1.. | PX | F0 | channel | F1 | PY       | slice 4.. | slice 7   |
-  | (west end:|    3      |  macros flush north, 42 um tall  |    7      |           |
+  | slice 0   | slice 1 2 | PX | F0 | channel | F1 | PY       | slice 3 4 | slice 5   |
+  | (west end:|           |  macros flush north, 42 um tall  |           |           |
   | freq, cfg |           |  framer, FIFO control, mapper,   |           |           |
   |  inputs)  |           |  NCO, ramp macro, coefficients   |           |           |
   +-----------+-----------+----------------------------------+-----------+-----------+
-  south  dac_* of slice k below slice k
+  south  dac_* of slice k below slice k, dac_burst in the middle
 
-* The four 42 um macros stand unrotated, flush with the north edge, in a cluster of
-  about 75 um in the middle: ``u_pattern_x`` (R0, pins west), ``u_fifo0`` (MY, pins
-  east), a channel of about 15 um under the payload pins, ``u_fifo1`` (R0, pins west),
+* The four 42 um macros stand unrotated, flush with the north core edge, in a cluster
+  of 65 um in the middle: ``u_pattern_x`` (R0, pins west), ``u_fifo0`` (MY, pins
+  east), a channel of 15 um under the payload pins, ``u_fifo1`` (R0, pins west),
   ``u_pattern_y`` (MY, pins east). The channel is for routing only, under a soft
   blockage, because halos leave it less than 14 um of rows.
-* The spine below the macros, about 21 um high, holds the framer, FIFO control,
+* The spine below the macros, about 20 um high, holds the framer, FIFO control,
   mapper, NCO accumulator and coefficient banks, so every broadcast runs at most half
-  the length of the block. ``u_ramp`` stands unrotated in the spine below the FIFO pair.
-* Slices 0 to 3 lie west of the cluster and 4 to 7 east, each about 22 um wide and the
-  full height, with its DAC pins directly south.
+  the length of the block. ``u_ramp`` stands unrotated in the spine below the channel.
+* Slices 0 to 2 lie west of the cluster and 3 to 5 east, each about 31 um wide and the
+  full height, with its DAC pins directly south. The flow takes the slice count from
+  the width of the DAC port.
 * The configuration domain, its synchronizers and the frequency input flops sit at the
   west end beside their pins.
 
@@ -460,4 +462,4 @@ Signals route on M1 to M7. M8 and M9 carry power from the top, and the supply pi
 M9 straps. Straps on M5 to M7 and the M1 and M2 rails bring the supply to the cells, and
 a macro grid reaches the macros' M4 pins. Static drop is at most 3% of the supply per
 rail at the workload's average power, with 2 mW for each active SRAM. The rotators are
-spread over eight slices rather than packed together.
+spread over six slices rather than packed together.

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row a run that decided something. Figures are at the SS corner with OCV and the
+specification's uncertainty, from the run's own reports. A dash is a figure that the
+stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-lanes
+     - 1fe34be
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9,439.7 (8 lanes), 7,410.0 (6 lanes)
+     - :doc:`synth-lanes`
+   * - place-6lanes
+     - b3c664c
+     - placement
+     - +0.3
+     - 0
+     - -
+     - 0 (estimate)
+     - -
+     - 7,013.0
+     - :doc:`place-6lanes`
