@@ -37,6 +37,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after placement"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.config_down", "u_cdc.config_saw_down", "u_cdc.core_down", "u_cdc.core_saw_down", "u_cdc.request_toggle", "u_cdc.response_toggle"]
+reason = "request and response toggles and the link flags of the register port, each through a two-flop utx_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset.stage"]
+reason = "core reset port, asserted asynchronously and released through utx_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset.stage"]
+reason = "configuration reset port, asserted asynchronously and released through utx_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.request_write", "u_cdc.request_addr", "u_cdc.request_wdata"]
+to = ["acc_write", "acc_addr", "acc_wdata"]
+reason = "request fields held from the toggle until the response, captured on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_rdata", "u_cdc.response_err"]
+to = ["cfg_rdata", "cfg_err"]
+reason = "response fields held until the next request, captured on the synchronized response toggle"
+
 # PORTS
 # The locked limits budget the scan ports in shift mode. In functional mode they keep the
 # same shares, and the clock, reset and test inputs get the driver of every other input.
