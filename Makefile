@@ -141,6 +141,36 @@ test:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff_test
 
+# FINAL CHECKS
+# SLVT share and pin order on the final database, and the floorplan and scan targets again.
+.PHONY: check-final check-final-selftest signoff
+check-final: $(FLOW_BUILD)/6_final.odb
+	CHECK_FINAL_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_RUN) flow/check_final.tcl
+	CHECK_PLACED_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+
+check-final-selftest: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p build/selftest_final
+	@echo "set slvt_limit 0.001" > build/selftest_final/settings.tcl
+	@CHECK_FINAL_DB=$(FLOW_BUILD)/6_final.odb DAMAGED_DB=build/selftest_final/pins.odb \
+		$(OPENROAD_RUN) flow/damage_final.tcl > build/selftest_final/damage.log 2>&1
+	@if CHECK_FINAL_DB=build/selftest_final/pins.odb CHECK_SETTINGS=build/selftest_final/settings.tcl \
+		$(OPENROAD_RUN) flow/check_final.tcl > build/selftest_final/check.log 2>&1; then \
+		echo "check-final passed a damaged database"; exit 1; fi
+	@grep -q "FAIL  SLVT share" build/selftest_final/check.log && grep -q "FAIL  north edge" build/selftest_final/check.log \
+		|| { echo "check-final failed, but not on the damage"; exit 1; }
+	@echo "check-final failed on the damaged database and settings, as it must"
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off run in both modes and the project's own checks. Every part
+# runs even when an earlier one fails, and the target fails if any did.
+signoff: $(FLOW_BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	for target in scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest; do \
+		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 -include flow/backend.mk
 -include tests/checks.mk
 -include tb/assert.mk
