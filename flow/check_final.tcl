@@ -12,16 +12,7 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 read_db $final_db
 set block [ord::get_db_block]
 
-set failures 0
-proc expect {condition message} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source flow/lib/expect.tcl
 
 # SLVT SHARE
 # Every standard cell counts, taps, fill and clock buffers too.
@@ -64,7 +55,4 @@ foreach edge {north south west} {
     expect {[llength $misplaced] == 0} "$edge edge in the committed order; out of order: [lrange $misplaced 0 4]"
 }
 
-puts "failures $failures"
-if {$failures > 0} {
-    exit 1
-}
+end_checks

@@ -28,16 +28,7 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
     source $::env(CHECK_SETTINGS)
 }
 
-set failures 0
-proc expect {condition message} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source flow/lib/expect.tcl
 
 proc microns {dbu} {
     ord::dbu_to_microns $dbu
@@ -367,7 +358,4 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 expect {$chains == $target_core_chains + 1} "$chains chains, target [expr {$target_core_chains + 1}]"
 expect {$chained == $scan_flops} "$chained of $scan_flops scan flops on a chain"
 
-puts "failures $failures"
-if {$failures > 0} {
-    exit 1
-}
+end_checks

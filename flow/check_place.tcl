@@ -4,16 +4,7 @@ read_db $placed_db
 set block [ord::get_db_block]
 read_libraries SS
 
-set failures 0
-proc expect {condition message} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "pass  $message"
-    } else {
-        puts "FAIL  $message"
-        incr failures
-    }
-}
+source flow/lib/expect.tcl
 
 # MACROS
 set core [$block getCoreArea]
@@ -73,7 +64,4 @@ foreach net {VDD VSS} {
     expect {$connected} "check_power_grid $net [expr {$connected ? {clean} : $message}]"
 }
 
-puts "failures $failures"
-if {$failures > 0} {
-    exit 1
-}
+end_checks
