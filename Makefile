@@ -18,7 +18,7 @@ FLOW_COMMON = flow/lib/kit.tcl flow/$(DESIGN)/setup.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/lib/open.tcl
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_COMMON) flow/lib/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(OPENROAD_COMMON) flow/lib/floorplan.tcl \
-	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl
+	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl flow/lib/pins.tcl
 SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) flow/lib/scan.tcl
 GLOBAL_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) \
 	flow/lib/global_place.tcl flow/lib/stitch.tcl flow/constraints/$(DESIGN)_func.sdc

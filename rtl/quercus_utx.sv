@@ -35,7 +35,6 @@ module quercus_utx #(
 );
 
   localparam int SYMBOLS = LANES / 2;
-  localparam int WINDOW = SYMBOLS + 7;
 
   assign scan_out = '0;
 
@@ -234,28 +233,6 @@ module quercus_utx #(
     .dac_burst             (dac_burst)
   );
 
-  // MAPPER AND FILTER TAPS
-  logic [WINDOW-1:0]   nonzero;
-  logic [4*WINDOW-1:0] negative;
-  logic [159:0]        taps;
-
-  utx_mapper #(
-    .SYMBOLS (SYMBOLS)
-  ) u_mapper (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .bits_x      (symbols_x),
-    .bits_y      (symbols_y),
-    .valid       (symbols_valid),
-    .first       (symbols_first),
-    .load_taps   (symbols_load),
-    .shadow_coef (shadow_coef),
-    .nonzero     (nonzero),
-    .negative    (negative),
-    .taps        (taps)
-  );
-
   // NCO
   logic [8*LANES-1:0] phase;
   logic [LANES-1:0]   phase_carry;
@@ -278,35 +255,28 @@ module quercus_utx #(
   );
 
   // LANE SLICES
-  // Lane k filters symbols k/2 to k/2 + 7 of the window, the oldest with tap
-  // h[14 + k mod 2] and the newest with h[k mod 2].
   for (genvar k = 0; k < LANES; k++) begin : g_slice
-    logic [31:0] lane_negative;
-    logic [79:0] lane_taps;
-
-    for (genvar j = 0; j < 8; j++) begin : g_tap
-      assign lane_taps[10*j +: 10] = taps[10*(2*(7-j)+k%2) +: 10];
-    end
-
-    for (genvar rail = 0; rail < 4; rail++) begin : g_rail
-      assign lane_negative[8*rail +: 8] = negative[WINDOW*rail+k/2 +: 8];
-    end
-
-    utx_lane_slice u_slice (
-      .clk         (clk_core),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .valid       (slice_valid),
-      .phase       (phase[8*k +: 8]),
-      .phase_carry (phase_carry[k]),
-      .gain        (gain),
-      .nonzero     (nonzero[k/2 +: 8]),
-      .negative    (lane_negative),
-      .taps        (lane_taps),
-      .dac_xi      (dac_xi[8*k +: 8]),
-      .dac_xq      (dac_xq[8*k +: 8]),
-      .dac_yi      (dac_yi[8*k +: 8]),
-      .dac_yq      (dac_yq[8*k +: 8])
+    utx_lane_slice #(
+      .SYMBOLS (SYMBOLS),
+      .LANE    (k)
+    ) u_slice (
+      .clk           (clk_core),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .valid         (slice_valid),
+      .phase         (phase[8*k +: 8]),
+      .phase_carry   (phase_carry[k]),
+      .gain          (gain),
+      .symbols_x     (symbols_x),
+      .symbols_y     (symbols_y),
+      .symbols_valid (symbols_valid),
+      .symbols_first (symbols_first),
+      .load_taps     (symbols_load),
+      .shadow_coef   (shadow_coef),
+      .dac_xi        (dac_xi[8*k +: 8]),
+      .dac_xq        (dac_xq[8*k +: 8]),
+      .dac_yi        (dac_yi[8*k +: 8]),
+      .dac_yq        (dac_yq[8*k +: 8])
     );
   end
 

@@ -184,6 +184,7 @@ module utx_framer #(
   logic [7:0]  active_preamble;
   logic [5:0]  active_ramp;
   logic [11:0] active_pilot;
+  logic [17:0] ramp_symbols;      // symbols in the ramp-down
 
   logic [19:0] head_start;
   logic [11:0] head_length;
@@ -406,19 +407,25 @@ module utx_framer #(
   // ACTIVE SETTINGS
   logic [6:0] active_gain;
   logic [7:0] start_preamble;
+  logic [5:0] start_ramp;
   logic       stage2_load;
 
   assign start_preamble = armed_apply ? shadow_preamble_words : active_preamble;
+  assign start_ramp = armed_apply ? shadow_ramp_words : active_ramp;
 
+  // The ramp-down length in symbols is kept beside the ramp words, so that the ramp
+  // memory's enable does not wait for the product.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active_preamble <= 8'd16;
       active_ramp <= 6'd4;
       active_pilot <= 12'd0;
+      ramp_symbols <= 18'(4 * SYMBOLS) * 18'd4;
     end else if (start_hit & armed_apply) begin
       active_preamble <= shadow_preamble_words;
       active_ramp <= shadow_ramp_words;
       active_pilot <= shadow_pilot_period;
+      ramp_symbols <= 18'(4 * SYMBOLS) * 18'(shadow_ramp_words);
     end
   end
 
@@ -564,20 +571,23 @@ module utx_framer #(
   logic [5:0] ramp_loaded;
   logic       ramp_read;
 
-  assign ramp_up = ramp_cycle < {active_ramp, 2'b00};
-  assign ramp_down = symbols_left <= 18'(4 * SYMBOLS) * 18'(active_ramp);
+  assign ramp_down = symbols_left <= ramp_symbols;
   assign ramp_use = ramp_up | ramp_down;
   assign ramp_address = ramp_up ? {1'b0, ramp_cycle[6:2]} : {1'b1, down_cycle[6:2]};
   assign ramp_position = ramp_up ? ramp_cycle[1:0] : down_cycle[1:0];
   assign ramp_read = burst_run & ramp_use & (burst_start | (ramp_address != ramp_loaded));
 
+  // The ramp-up flag is registered, since it selects the ramp memory address. It falls when
+  // the cycle count reaches the ramp length, which counts from the start of the burst.
   always_ff @(posedge clk) begin
     if (start_hit) begin
       ramp_cycle <= '0;
+      ramp_up <= start_ramp != 6'd0;
       down_cycle <= '0;
     end else if (burst_run) begin
       if (ramp_up) begin
         ramp_cycle <= ramp_cycle + 8'd1;
+        ramp_up <= ramp_cycle + 8'd1 != {active_ramp, 2'b00};
       end
       if (ramp_down) begin
         down_cycle <= down_cycle + 7'd1;
@@ -599,33 +609,24 @@ module utx_framer #(
   logic        underrun;
   logic        reading_end;
   logic        handover;
-  logic        dropped;
-  logic [11:0] dropped_length;
+  logic [11:0] dropped_words;     // length of the grant dropped in the last cycle, or 0
   logic [15:0] skip_later;
   logic [15:0] skip_later_late;   // with one late word ahead
-  logic [15:0] skip_added;
 
   assign word_pop = fetch_payload & word_avail;
   assign underrun = fetch_payload & !word_avail;
   assign reading_end = fetch_payload & (payload_left == 12'd1);
   assign handover = (payload_left == 12'd0) | reading_end;
   assign skip_later_late = skip_later + 16'd1;
-  assign skip_added = dropped ? 16'(dropped_length) : 16'd0;
-
-  always_ff @(posedge clk) begin
-    if (drop) begin
-      dropped_length <= judge_length;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped <= 1'b0;
+      dropped_words <= '0;
       skip_later <= '0;
       skip_words <= '0;
     end else begin
-      dropped <= drop;
-      skip_later <= handover ? skip_added : skip_later + skip_added;
+      dropped_words <= drop ? judge_length : 12'd0;
+      skip_later <= handover ? 16'(dropped_words) : skip_later + 16'(dropped_words);
       if (handover) begin
         skip_words <= underrun ? skip_later_late : skip_later;
       end else begin

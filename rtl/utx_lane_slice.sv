@@ -1,15 +1,21 @@
 // One sample lane of both polarizations, from the phase and symbol window to the DAC codes.
-module utx_lane_slice (
+module utx_lane_slice #(
+  parameter int SYMBOLS = 4,
+  parameter int LANE = 0
+) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic                     valid,      // burst cycle at the phase input
-  input  logic [7:0]               phase,      // top phase bits, less the carry
+  input  logic                     valid,          // burst cycle at the phase input
+  input  logic [7:0]               phase,          // top phase bits, less the carry
   input  logic                     phase_carry,
   input  logic [6:0]               gain,
-  input  logic [7:0]               nonzero,    // the lane's eight symbols, oldest first
-  input  logic [31:0]              negative,   // rails XI, XQ, YI, YQ
-  input  logic [79:0]              taps,       // tap paired with symbol j at [10j+9:10j]
+  input  logic [2*SYMBOLS-1:0]     symbols_x,      // symbol j: I bit at 2j, Q bit at 2j+1
+  input  logic [2*SYMBOLS-1:0]     symbols_y,
+  input  logic                     symbols_valid,
+  input  logic                     symbols_first,
+  input  logic                     load_taps,      // first cycle of a burst that applies the shadow taps
+  input  logic [159:0]             shadow_coef,    // h[i] at [10i+9:10i]
   output logic [7:0]               dac_xi,
   output logic [7:0]               dac_xq,
   output logic [7:0]               dac_yi,
@@ -118,6 +124,59 @@ module utx_lane_slice (
   always_ff @(posedge gated_clk) begin
     cosine <= booth_digits(cosine_level, cosine_sign);
     sine <= booth_digits(sine_level, sine_sign);
+  end
+
+  // SYMBOL WINDOW
+  // Every slice keeps its own copy of the window and of the taps, so that the filter's
+  // paths stay within the slice and only register-to-register paths cross the block.
+  logic [7:0]  nonzero;
+  logic [31:0] negative;
+
+  utx_mapper #(
+    .SYMBOLS (SYMBOLS),
+    .OFFSET  (LANE / 2)
+  ) u_mapper (
+    .clk      (gated_clk),
+    .bits_x   (symbols_x),
+    .bits_y   (symbols_y),
+    .valid    (symbols_valid),
+    .first    (symbols_first),
+    .nonzero  (nonzero),
+    .negative (negative)
+  );
+
+  // ACTIVE TAPS
+  // Lane k pairs symbol j of its window with tap h[2(7 - j) + k mod 2].
+  // Reset taps: 5, -23, 3, 51, -30, -108, 129, 511, 511, 129, -108, -30, 51, 3, -23, 5
+  localparam logic [159:0] DEFAULT_COEF = {
+    10'h005, 10'h3e9, 10'h003, 10'h033, 10'h3e2, 10'h394, 10'h081, 10'h1ff,
+    10'h1ff, 10'h081, 10'h394, 10'h3e2, 10'h033, 10'h003, 10'h3e9, 10'h005
+  };
+
+  function automatic logic [79:0] lane_taps(input logic [159:0] coefficients);
+    logic [79:0] selected;
+    for (int j = 0; j < 8; j++) begin
+      selected[10*j +: 10] = coefficients[10*(2*(7-j)+LANE%2) +: 10];
+    end
+    return selected;
+  endfunction
+
+  logic        bank_clk;
+  logic [79:0] taps;
+
+  utx_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (load_taps | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      taps <= lane_taps(DEFAULT_COEF);
+    end else begin
+      taps <= lane_taps(shadow_coef);
+    end
   end
 
   // SHAPING FILTER

@@ -51,7 +51,6 @@ module utx_nco #(
   logic [23:0] frequency_shadow;
   logic        shadow_hold;
   logic        use_shadow;
-  logic [23:0] frequency;
 
   always_ff @(posedge clk) begin
     frequency_active <= received + active_trim;
@@ -67,16 +66,26 @@ module utx_nco #(
   end
 
   assign use_shadow = load_settings | shadow_hold;
-  assign frequency = use_shadow ? frequency_shadow : frequency_active;
 
   // STEP AND LANE OFFSETS
+  // Both sums are multiplied before the select, so that the start strobe, which arrives
+  // late, passes through the select alone.
   logic [23:0] step;
   logic [23:0] offset [LANES];
 
+  function automatic logic [23:0] multiple(input logic [23:0] factor, input logic select,
+                                           input logic [23:0] shadow, input logic [23:0] active);
+    logic [23:0] shadow_multiple;
+    logic [23:0] active_multiple;
+    shadow_multiple = factor * shadow;
+    active_multiple = factor * active;
+    return select ? shadow_multiple : active_multiple;
+  endfunction
+
   always_ff @(posedge clk) begin
-    step <= 24'(LANES) * frequency;
+    step <= multiple(24'(LANES), use_shadow, frequency_shadow, frequency_active);
     for (int k = 0; k < LANES; k++) begin
-      offset[k] <= 24'(k) * frequency;
+      offset[k] <= multiple(24'(k), use_shadow, frequency_shadow, frequency_active);
     end
   end
 

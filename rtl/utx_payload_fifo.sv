@@ -15,18 +15,17 @@ module utx_payload_fifo (
   // BEAT PACKING
 
   logic        beat_taken;
-  logic        word_complete;
   logic [1:0]  beat_count;
-  logic [1:0]  beat_count_next;
   logic [47:0] packed_beats;     // first three beats of the word
 
   assign beat_taken = fec_valid && fec_ready;
-  assign word_complete = beat_taken && (beat_count == 2'd3);
-  assign beat_count_next = beat_count + 2'(beat_taken);
 
+  // The slot of the next beat loads fec_data in every cycle, whether or not the beat is
+  // taken, because fec_valid arrives late in the cycle. The count moves on only with a
+  // taken beat, so the slot keeps the beat that was taken last.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
-      if (beat_taken && (beat_count == 2'(slot))) begin
+      if (beat_count == 2'(slot)) begin
         packed_beats[16*slot +: 16] <= fec_data;
       end
     end
@@ -35,14 +34,16 @@ module utx_payload_fifo (
   // HOLDING REGISTER
 
   logic        hold_valid;
-  logic        hold_valid_next;
   logic        hold_write;
+  logic        hold_kept;
   logic [63:0] hold_word;
 
-  assign hold_valid_next = word_complete || (hold_valid && !hold_write);
+  assign hold_kept = hold_valid && !hold_write;
 
+  // Likewise the holding register loads at the fourth slot while fec_ready is high, which
+  // there means that it is empty, and a load without a taken beat is repeated.
   always_ff @(posedge clk) begin
-    if (word_complete) begin
+    if ((beat_count == 2'd3) && fec_ready) begin
       hold_word <= {fec_data, packed_beats};
     end
   end
@@ -91,6 +92,15 @@ module utx_payload_fifo (
     end
   end
 
+  // A taken beat, the pop and the macro write are all known late in the cycle, so the
+  // pointers and the port state are formed for each outcome and selected last. The port
+  // is ready unless the fourth beat is due while the holding register stays full.
+  logic [8:0] write_pointer_up;
+  logic [8:0] read_base;
+
+  assign write_pointer_up = write_pointer + 9'd1;
+  assign read_base = write_pointer - 9'(kept_words);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
@@ -102,14 +112,19 @@ module utx_payload_fifo (
       word_avail <= 1'b0;
       fec_ready <= 1'b0;
     end else begin
-      beat_count <= beat_count_next;
-      hold_valid <= hold_valid_next;
-      write_pointer <= write_pointer + 9'(hold_write);
-      read_pointer <= write_pointer - 9'(kept_words) + 9'(word_pop);
+      if (beat_taken) begin
+        beat_count <= beat_count + 2'd1;
+        hold_valid <= (beat_count == 2'd3) || hold_kept;
+        fec_ready <= !((beat_count == 2'd2) && hold_kept);
+      end else begin
+        hold_valid <= hold_kept;
+        fec_ready <= !((beat_count == 2'd3) && hold_kept);
+      end
+      write_pointer <= hold_write ? write_pointer_up : write_pointer;
+      read_pointer <= word_pop ? read_base + 9'd1 : read_base;
       stored_words <= kept_words + 10'(hold_write) - 10'(word_pop);
       balance <= balance_next;
       word_avail <= avail_next;
-      fec_ready <= !((beat_count_next == 2'd3) && hold_valid_next);
     end
   end
 

@@ -10,9 +10,10 @@ set_parasitics
 set_dont_use $dont_use
 
 # TIMING REPAIR
-# SLVT, kept out of placement and electrical repair, is open to timing repair alone.
+# SLVT, kept out of placement and electrical repair, is open to timing repair alone. Repair
+# aims past zero, because the clock tree and the routed wires take about 50 ps at SS.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns
 
 # LEGALIZATION
 # The payload pins stand over the macro channel, which has no rows, so their port buffers must
@@ -21,7 +22,7 @@ detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
 
 # A second round recovers the slack that legalization cost.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns $repair_tns
+repair_timing -setup -setup_margin $repair_setup_margin -repair_tns $repair_tns
 detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
 optimize_mirroring
 check_placement -verbose

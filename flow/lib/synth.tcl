@@ -18,13 +18,19 @@ read_slang --keep-hierarchy --top $design -D SYNTHESIS --ignore-assertions {*}$:
 hierarchy -check -top $design
 
 # Synchronizers keep their boundary until mapping, so that no register is merged into them
-# and the flow can find them again by instance path.
+# and the flow can find them again by instance path. The lane slices keep theirs too. Each
+# slice's copies of the symbol window and taps then stay apart whatever clock they take, and
+# ABC maps every slice on its own, which left the slices more slack at placement than a flat
+# mapping.
 set kept {}
 foreach module [split [string trim [tee -q -s result.string select -list-mod *]] \n] {
     set definition [lindex [split $module \$] 0]
     if {$definition in $keep_modules} {
         setattr -mod -set keep_hierarchy 1 $module
         dict lappend kept $definition [string range $module [string length "$definition\$$design."] end]
+    }
+    if {$definition in $slice_modules} {
+        setattr -mod -set keep_hierarchy 1 $module
     }
 }
 
@@ -57,7 +63,11 @@ set liberty_args {}
 foreach library $libraries {
     lappend liberty_args -liberty $library
 }
-abc -D $clock_period {*}$liberty_args {*}$dont_use_args -constr $out/1_synth.abc.constr
+# ABC's default script restructures for area with dc2, which folds the prefix adders back into
+# ripple chains that no delay target undoes, so the mapping starts from delay-aware choices.
+set abc_script "+strash;&get,-n;&st;&dch;&nf,{D};&put;buffer;upsize,{D};dnsize,{D};stime,-p"
+abc -D $logic_delay_target -script $abc_script {*}$liberty_args {*}$dont_use_args \
+    -constr $out/1_synth.abc.constr
 opt_clean -purge
 
 # TIES AND PORTS

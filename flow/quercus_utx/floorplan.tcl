@@ -69,22 +69,8 @@ place_macro -macro_name [$ramp getName] -location [list [expr {$middle - [width_
 create_blockage -soft -region [list $channel_left [expr {$cluster_bottom - $macro_halo}] $channel_right $core_top]
 
 # PINS
+source flow/lib/pins.tcl
 source flow/$design/pin_order.tcl
-
-proc expand_pins {names} {
-    set pins {}
-    foreach name $names {
-        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> bus first last]} {
-            set step [expr {$last >= $first ? 1 : -1}]
-            for {set bit $first} {$bit != $last + $step} {incr bit $step} {
-                lappend pins "$bus\[$bit\]"
-            }
-        } else {
-            lappend pins $name
-        }
-    }
-    return $pins
-}
 
 proc track_coordinate {layer_name direction coordinate} {
     set layer [[ord::get_db_tech] findLayer $layer_name]

@@ -12,6 +12,12 @@ set func_sdc [dict get $modes func]
 set clock_period 941                        ;# clk_core in ps
 set synth_flavours {R L}
 set keep_modules {utx_sync utx_reset_sync}
+set slice_modules {utx_lane_slice}
+# ABC times the logic alone, from a register output to the next register input, and knows no
+# wires. Its target is the period less the setup uncertainty, the scan flop's clock-to-Q and
+# setup at SS, the buffers and wires that placement adds to a path across the spine, and the
+# margin that the clock tree will use.
+set logic_delay_target [expr {$clock_period - 28 - 100 - 45 - 70 - 50}]
 
 # FLOORPLAN
 set core_utilization 0.54
@@ -42,4 +48,5 @@ set place_flavours {R L SL}
 set repair_flavours_restricted {SL}
 set place_density 0.62
 set repair_tns 100
+set repair_setup_margin 50                  ;# ps kept for the clock tree and routing
 set legalize_reach 60                       ;# um
