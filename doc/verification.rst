@@ -109,8 +109,12 @@ grants        late, overlapping, back-to-back and wrapping grants, unsynchronize
 underrun      a payload word missing when due, filler sent, the late word removed, the
               burst ending on time
 frequency     frequency word and trim changes between and within bursts, bit-exact. The
-              last burst runs at frequency 0 with its preset one step below a sine
-              table bin.
+              eighth burst runs at frequency 0 with its preset one step below a sine
+              table bin. The ninth applies a commit of trim 0xAAA against the word
+              0x2000, so lane 3 has the offset ``3f = 0x7FFE``. Its preset places that
+              lane 0x400 above a table bin edge in the first two burst cycles, which run
+              without ramps, so an offset short by 0x800 moves it into the bin below. The
+              generator checks that both cycles change bin and coefficients.
 sign          phase advance per sample at the DAC port for a known frequency word,
               measured without the model
 core_reset    core reset in mid-traffic and in mid-access, short and long, zero codes and
@@ -187,14 +191,14 @@ Every check of that run passed.
 ===========================  =========================  ==========
 Check                        Result                     Bar
 ===========================  =========================  ==========
-mutants, all modules         29 of 30 caught            26 of 30
+mutants, all modules         28 of 30 caught            26 of 30
 mutants, control logic       20 of 20 caught            14 of 20
-line coverage                739 of 739 lines           90%
-branch coverage              284 of 284 branches        90%
+line coverage                755 of 755 lines           90%
+branch coverage              292 of 292 branches        90%
 ===========================  =========================  ==========
 
-Two further mutants of the draw were proved equivalent and replaced. The survivors of this
-and earlier draws each got a test:
+One further mutant of the draw was proved equivalent and replaced. The survivors of this
+and earlier draws each got a test where one could catch them:
 
 * a grant length bit 9 stuck at 0, caught by the 3585-word late grant in ``grants``;
 * a ramp memory address bit stuck, caught by the walking address bits in ``config``;
@@ -212,15 +216,22 @@ and earlier draws each got a test:
   where the specification holds every access after a configuration reset until the link
   is up. The read after the third of the seven short resets in ``cfg_reset`` catches it.
   On the RTL the link comes up in cycle 5.
+* bit 11 of lane 3's offset for the shadow trim stuck at 0 (``utx_nco``,
+  ``factor * shadow``). A committed trim is in force from the first sample of the burst
+  that applies it, so the offsets of that burst's first cycles come from the shadow sum.
+  The ninth burst in ``frequency`` catches it in its second cycle, where XI, XQ and YI of
+  lane 3 change.
 
 We also broke the filter's sum to 13 bits on a copy of the RTL. The full-scale sets in
 ``coefficients`` fail it from the first payload cycle of a burst with taps of -512, and
 the committed case before them passed it.
 
-Survivor
-~~~~~~~~
+Survivors
+~~~~~~~~~
 
-One mutant survives, and we found no test that can catch it. It turns the constant 1 in
+Two mutants survive, and we found no test that can catch either.
+
+The first turns the constant 1 in
 ``balance_base > 17'sd1`` into 3 (``utx_payload_fifo``, the ``word_avail`` of a pop
 without a write). After a pop that leaves one or two words, ``word_avail`` then reads 0 for
 the next cycle only, and is right again from the cycle after. The framer reads
@@ -229,6 +240,12 @@ value could only be used by a fetch in the cycle right after another fetch. The 
 assertion rules that out, and it holds in every run of ``make assert-sim``. No port or
 register can therefore see a difference, and we list the mutant as equivalent at the ports,
 a weakness of the mutant check rather than a gap in the testbench.
+
+The second turns ``rounded[rail] > 10'sd127`` into ``> 10'sd126`` (``utx_formatter``).
+The two differ only for a rounded value of exactly 127, where the saturating branch drives
+0x7F and the other branch drives bits 7 to 0 of 127, also 0x7F. Every code is therefore the
+same for every input. The mutant check did not prove it equivalent, so it counts as a
+survivor.
 
 Assertion simulation
 --------------------
@@ -245,7 +262,7 @@ line, and a fired assertion stops its run with an error.
 ``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/selftest``, changes the
 FIFO so that owed words are never taken from its stored count, and succeeds only if
 ``assert-sim`` then fails with the FIFO's assertion on a pop. It did so in ``grants``,
-``underrun`` and ``core_reset``. On the RTL every run passed, in about 1.3 s for all nine.
+``underrun`` and ``core_reset``. On the RTL every run passed, in about 1.2 s for all nine.
 
 Not checked
 -----------

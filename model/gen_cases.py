@@ -662,13 +662,44 @@ def build_frequency():
     current = replace(current, freq_trim=0, nco_preset=0x20FFFF)
     case.freq(seventh + 40, 0)
     case.commit(current, seventh + 60)
-    burst(max(case.cfg_free() + 10, seventh + 40), seventh + span + 400)
+    eighth = burst(max(case.cfg_free() + 10, seventh + 40), seventh + span + 400)
+
+    # Committed trim at a bin edge
+    # The word and the committed trim add up to 0x2AAA, so lane 3 has the offset 0x7FFE. The
+    # preset puts that lane 0x400 above a table bin edge in the first two burst cycles, where
+    # an offset 0x800 short falls into the bin below, and no ramps lower their gain.
+    current = replace(current, ramp_words=0, freq_trim=0x000AAA, nco_preset=0x5F8402)
+    case.freq(eighth + span + 20, 0x002000)
+    case.commit(current, eighth + 60)
+    burst(max(case.cfg_free() + 10, eighth + 40), eighth + span + 300)
+    check_bin_edge(current, 0x002000, lane=3, offset_error=0x800)
 
     finish = starts[-1] + span + 40
     case.read(model.REG_FREQ_TRIM, finish)
     case.read(model.REG_BURSTS)
     case.read(model.REG_UNDERRUN)
     return case
+
+
+def check_bin_edge(settings, word, lane, offset_error):
+    """Require that an error in the lane's offset moves its phase into another table bin, with
+    other rotator coefficients, in the first two cycles of a burst with these settings."""
+    if settings.ramp_words:
+        raise CaseError("frequency: the bin edge burst has ramps, which lower the gain of its first cycles")
+    frequency = (word + settings.freq_trim) % model.PHASE_MODULUS
+    offset = lane * frequency % model.PHASE_MODULUS
+    if not offset & offset_error:
+        raise CaseError("frequency: the offset %06x of lane %d lacks the bits %06x"
+                        % (offset, lane, offset_error))
+    for cycle in (0, 1):
+        accumulator = settings.nco_preset + cycle * LANES * frequency
+        phase = (accumulator + offset) % model.PHASE_MODULUS
+        wrong = (accumulator + offset - offset_error) % model.PHASE_MODULUS
+        gain = settings.tx_gain
+        if phase >> 16 == wrong >> 16 or (model.rotator_coefficients(phase, gain)
+                                          == model.rotator_coefficients(wrong, gain)):
+            raise CaseError("frequency: lane %d keeps its table bin in cycle %d without %06x of its offset"
+                            % (lane, cycle, offset_error))
 
 
 def build_sign():
