@@ -425,10 +425,10 @@ shadow and register banks on their write enables.
 Floorplan
 ---------
 
-The first synthesis at 6 lanes with the restructured datapath gave 46,668 cells of
-6,300 um2, and the five macros take 2,194.5 um2. At 54% starting utilization the core is
-253.80 by 61.83 um inside a die of 255.96 by 63.99 um, with a 1.08 um margin all round
-(run ``place-6lanes``). The outline is fixed from RTL freeze on.
+The synthesis of commit 514dcfd at 6 lanes gave 48,773 cells of 6,633.8 um2, and the
+five macros take 2,194.5 um2. At 54% starting utilization the core is 259.20 by
+63.18 um inside a die of 261.36 by 65.34 um, with a 1.08 um margin all round
+(run ``place-margin``). The outline is fixed from RTL freeze on.
 
 ::
 
@@ -447,9 +447,11 @@ The first synthesis at 6 lanes with the restructured datapath gave 46,668 cells 
   ``u_pattern_y`` (MY, pins east). The channel is for routing only, under a soft
   blockage, because halos leave it less than 14 um of rows.
 * The spine below the macros, about 20 um high, holds the framer, FIFO control,
-  mapper, NCO accumulator and coefficient banks, so every broadcast runs at most half
-  the length of the block. ``u_ramp`` stands unrotated in the spine below the channel.
-* Slices 0 to 2 lie west of the cluster and 3 to 5 east, each about 31 um wide and the
+  symbol selection, NCO accumulator and the shadow coefficient bank, so every broadcast
+  runs at most half the length of the block. Each slice keeps its own copy of the
+  symbol window and of the active taps that its lanes use, loaded from the broadcast,
+  so that no register feeds the filters of several slices. ``u_ramp`` stands unrotated in the spine below the channel.
+* Slices 0 to 2 lie west of the cluster and 3 to 5 east, each about 32 um wide and the
   full height, with its DAC pins directly south. The flow takes the slice count from
   the width of the DAC port.
 * The configuration domain, its synchronizers and the frequency input flops sit at the

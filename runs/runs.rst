@@ -38,3 +38,13 @@ stage does not give.
      - -
      - 7,013.0
      - :doc:`place-6lanes`
+   * - place-margin
+     - 514dcfd
+     - placement
+     - +56.4
+     - 0
+     - -
+     - -
+     - -
+     - 7,208.3
+     - :doc:`place-margin`
