@@ -171,6 +171,6 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	done; \
 	exit $$status
 
--include flow/backend.mk
--include tests/checks.mk
--include tb/assert.mk
+include flow/backend.mk
+include tests/checks.mk
+include tb/assert.mk

@@ -1,0 +1,78 @@
+# BACK END
+# Detailed routing keeps to 4 threads unless the machine is otherwise idle.
+
+ROUTE_THREADS ?= 4
+export ROUTE_THREADS
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BACKEND_COMMON = $(OPENROAD_COMMON) flow/lib/corners.tcl flow/constraints/quercus_utx_func.sdc
+
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/cts.tcl
+GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(BACKEND_COMMON) flow/lib/global_route.tcl \
+	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/finish.tcl
+VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \
+	flow/constraints/quercus_utx_func.sdc
+VIEW_CORNERS = ss tt ff
+GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+GDS_INPUTS = $(FLOW_BUILD)/6_final.def $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(shell command -v $(KLAYOUT))
+
+.PHONY: cts global-route route final gds views
+
+cts: $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_global.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: gds views
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/6_final_$(corner).lib)
+
+$(FLOW_BUILD)/4_cts.md5: $(CTS_INPUTS) FORCE
+	$(call content_stamp,$(CTS_INPUTS))
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/cts.tcl,4_cts)
+
+$(FLOW_BUILD)/5_global.md5: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(GLOBAL_ROUTE_INPUTS))
+
+$(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/5_global.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/global_route.tcl,5_global)
+
+$(FLOW_BUILD)/5_route.md5: $(ROUTE_INPUTS) FORCE
+	$(call content_stamp,$(ROUTE_INPUTS))
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/route.tcl,5_route)
+
+$(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE
+	$(call content_stamp,$(FINAL_INPUTS))
+
+$(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.lef \
+		$(FLOW_BUILD)/6_final.sdc $(FLOW_BUILD)/6_final.spef &: $(FLOW_BUILD)/6_final.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/finish.tcl,6_final)
+
+$(FLOW_BUILD)/6_views.md5: $(VIEW_INPUTS) FORCE
+	$(call content_stamp,$(VIEW_INPUTS))
+
+$(FLOW_BUILD)/6_final_%.lib: $(FLOW_BUILD)/6_views.md5
+	$(call run_stage,VIEW_CORNER=$* $(OPENROAD_RUN) flow/lib/views.tcl,6_final_$*)
+
+$(FLOW_BUILD)/6_gds.md5: $(GDS_INPUTS) FORCE
+	$(call content_stamp,$(GDS_INPUTS))
+
+# The layer map and LEF paths come from the kit's KLayout technology, with the LEFs named
+# relative to the DEF's folder, or the signal vias are lost with a warning alone. The fakeram
+# macros have no GDS and stay empty cells.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.md5
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(FLOW_BUILD)/6_final.lyt --reference-dir $(FLOW_BUILD) --lef-files $(GDS_LEFS)
+	$(call run_stage,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+		-rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/6_final.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py,6_gds)

@@ -1,0 +1,11 @@
+# CLOCK TREE
+# One low-Vt buffer size throughout gave the least spread of arrivals among the sizes and
+# clustering limits that were tried, and keeps the insertion short, so that less of it is left
+# to the 5% derate.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5                     ;# 19 ohm/um against the kit's 51 for clock wires
+
+# REPAIR MARGINS
+set setup_margin 10                         ;# ps
+set hold_margin 15                          ;# ps, for the difference to extracted parasitics
