@@ -1,7 +1,7 @@
 # BACK END
-# Detailed routing keeps to 4 threads unless the machine is otherwise idle.
+# Detailed routing takes 8 threads and every other stage 4, pinned so that runs repeat.
 
-ROUTE_THREADS ?= 4
+ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7

@@ -49,19 +49,40 @@ set ramp [find_macro fakeram7_64x28 u_ramp]
 
 set cluster_width [expr {[width_of $pattern_x] + [width_of $fifo0] + $channel_width + [width_of $fifo1] + [width_of $pattern_y]}]
 set cluster_left [expr {$middle - $cluster_width / 2.0}]
+
+# A macro's pins are 24 or 36 nm wide on its pin edge. Where an M5 track runs along a pin's inner
+# edge, the router finds no access to the pin (DRT-0255 on pattern_x, fifo1 and ramp), so every
+# pin edge goes onto an M5 track. Abutting macros then stand a few nanometres apart.
+proc track_at_or_above {x} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    lassign [$grid getGridPatternX 0] origin count step
+    set tracks [expr {int(ceil(double([ord::microns_to_dbu $x] - $origin) / $step))}]
+    return [ord::dbu_to_microns [expr {$origin + $tracks * $step}]]
+}
+
+proc place_on_track {inst x y orientation} {
+    if {$orientation eq "MY"} {
+        set x [expr {[track_at_or_above [expr {$x + [width_of $inst]}]] - [width_of $inst]}]
+    } else {
+        set x [track_at_or_above $x]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+}
+
 set cluster_bottom [track_below [expr {$core_top - [height_of $fifo0]}]]
 set x $cluster_left
 foreach {inst orientation gap} [list $pattern_x R0 0 $fifo0 MY $channel_width $fifo1 R0 0 $pattern_y MY 0] {
-    place_macro -macro_name [$inst getName] -location [list $x $cluster_bottom] -orientation $orientation -exact
-    set x [expr {$x + [width_of $inst] + $gap}]
+    place_on_track $inst $x $cluster_bottom $orientation
+    set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $gap}]
 }
 set cluster_right $x
 set channel_left [ord::dbu_to_microns [[$fifo0 getBBox] xMax]]
 set channel_right [ord::dbu_to_microns [[$fifo1 getBBox] xMin]]
 
-# The ramp macro stands in the spine under the channel, halfway between the core edge and the cluster.
+# The ramp macro stands in the spine under the channel, halfway between the core edge and the
+# cluster, with its pin edge on a track like the cluster's.
 set ramp_bottom [track_below [expr {$core_bottom + ($cluster_bottom - $core_bottom - [height_of $ramp]) / 2.0}]]
-place_macro -macro_name [$ramp getName] -location [list [expr {$middle - [width_of $ramp] / 2.0}] $ramp_bottom] -orientation R0 -exact
+place_on_track $ramp [expr {$middle - [width_of $ramp] / 2.0}] $ramp_bottom R0
 
 # CHANNEL
 # Halos leave the channel less than a tap row, so its rows go and a soft blockage keeps the
