@@ -48,3 +48,13 @@ stage does not give.
      - -
      - 7,208.3
      - :doc:`place-margin`
+   * - route-pin-access
+     - 514dcfd
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - :doc:`route-pin-access`

@@ -73,10 +73,10 @@ proc leaf_driver {net} {
 }
 
 # Each macro gets a leaf buffer of its own, fed from the input net of the register leaf nearest
-# its clock pin, so that it sits at the registers' level of the tree. The buffer is a size
-# larger than the tree's, because a macro clock pin is as heavy as some forty register clock pins
-# and the channel beside the pins has no rows. It is put just outside the macro's halo, facing
-# the pin, and legalized with the repair below.
+# its clock pin, so that it sits at the registers' level of the tree. The buffer stands beside
+# that leaf and drives the long wire to the pin itself, because on the shared input net the wire
+# would delay the neighbouring registers. It is a size larger than the tree's, since a macro
+# clock pin is as heavy as some forty register clock pins.
 set sram_buffers {}
 foreach {pin root} $sram_clocks {
     lassign [center_of [$pin getBBox]] pin_x pin_y
@@ -102,11 +102,7 @@ foreach {pin root} $sram_clocks {
     [$buffer findITerm A] connect [[$model findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    set outline [$macro getBBox]
-    set offset [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
-    set x [expr {abs($pin_x - [$outline xMin]) < abs($pin_x - [$outline xMax])
-        ? [$outline xMin] - $offset - [$master getWidth] : [$outline xMax] + $offset}]
-    $buffer setLocation $x $pin_y
+    $buffer setLocation {*}[$model getLocation]
     $buffer setPlacementStatus PLACED
     lappend sram_buffers $name [$model getName] [ord::dbu_to_microns $best_distance]
 }
@@ -116,6 +112,122 @@ global_connect
 # Sourced again so that the port budgets count from the registers' mean clock arrival.
 read_constraints
 estimate_parasitics -placement
+
+# REGISTER TREE BALANCE
+# The tree builder delays the ungated register tree to the latest of the gated branches, whose
+# registers spread far over the outline, so the ungated registers arrive later than most gated
+# ones and the port registers of the two kinds stand apart. Delay buffers at the head of the
+# register tree are bypassed while that brings the two kinds' mean arrivals at SS nearer.
+proc is_gated {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [leaf_driver_or_port $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc leaf_driver_or_port {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc kind_means {clock} {
+    set block [ord::get_db_block]
+    set times [dict get [clock_arrivals] [list $clock ss]]
+    set sums {0 0.0 0 0.0}
+    dict for {cell time} $times {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+        if {$inst eq "NULL"} {
+            error "no instance $cell in the database"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set kind [is_gated $inst]
+        lset sums [expr {2 * $kind}] [expr {[lindex $sums [expr {2 * $kind}]] + 1}]
+        lset sums [expr {2 * $kind + 1}] [expr {[lindex $sums [expr {2 * $kind + 1}]] + $time}]
+    }
+    lassign $sums ungated ungated_sum gated gated_sum
+    if {$ungated == 0 || $gated == 0} {
+        return {}
+    }
+    list [expr {$ungated_sum / $ungated}] [expr {$gated_sum / $gated}]
+}
+
+# Delay buffers in series from the clock port, as the tree builder puts them ahead of the
+# register tree.
+proc head_delay_chain {port} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match delaybuf* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm Y] getNet]
+        if {[llength [$net getITerms]] != 2} {
+            return $chain
+        }
+    }
+}
+
+proc bypass {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set bypassed {}
+foreach clock {clk_core clk_cfg} {
+    set chain [head_delay_chain $clock]
+    while {[llength $chain]} {
+        set means [kind_means $clock]
+        if {![llength $means]} {
+            break
+        }
+        lassign $means ungated gated
+        set last [lindex $chain end]
+        set delay [expr {[get_property [get_pins [$last getName]/Y] arrival_max_rise]
+            - [get_property [get_pins [$last getName]/A] arrival_max_rise]}]
+        if {$ungated - $gated < $delay / 2.0} {
+            break
+        }
+        lappend bypassed [list $clock [$last getName] [format %.1f [expr {$ungated - $gated}]] [format %.1f $delay]]
+        bypass $last
+        set chain [lrange $chain 0 end-1]
+        estimate_parasitics -placement
+    }
+}
+set report [open $out/reports/4_cts.balance.txt w]
+foreach entry $bypassed {
+    puts $report [format "%s %s bypassed at a mean gap of %s ps for %s ps" {*}$entry]
+}
+close $report
 report_clock_tree 4_cts.tree
 write_figures 4_cts.tree [concat [clock_figures] [slack_figures]]
 
@@ -123,7 +235,7 @@ write_figures 4_cts.tree [concat [clock_figures] [slack_figures]]
 # The test controls are free for electrical repair, since case analysis would hide their nets
 # from it and leave them unbuffered.
 free_test_controls
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 hold_test_controls
 
 # SLVT is freed for setup alone, because hold buffers want slow cells and the share of SLVT is

@@ -23,7 +23,7 @@ write_figures 5_global.initial [slack_figures]
 # REPAIR ON GLOBAL ROUTES
 # Buffers on the long payload nets land in the macro channel, which has no rows, so legalization
 # takes the placement's reach.
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
 global_route -end_incremental -congestion_report_file $out/reports/5_global.congestion_design.rpt

@@ -7,5 +7,8 @@ set clock_macro_buffer BUFx16f_ASAP7_75t_L
 set clock_wire_layer M5                     ;# 19 ohm/um against the kit's 51 for clock wires
 
 # REPAIR MARGINS
+# Extraction after routing found slews up to a third over those on the global routes.
+set slew_margin 30                          ;# %
+set cap_margin 20                           ;# %
 set setup_margin 10                         ;# ps
 set hold_margin 15                          ;# ps, for the difference to extracted parasitics
