@@ -58,3 +58,23 @@ stage does not give.
      - -
      - -
      - :doc:`route-pin-access`
+   * - route-trial
+     - e449492 (RTL)
+     - final views
+     - -1.3
+     - -1.3
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 7,311.0
+     - :doc:`route-trial`
+   * - route-e62b14e
+     - e62b14e
+     - detailed route, not converging
+     - +9.4 (global route)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 814 (iteration 10)
+     - 7,514.8
+     - :doc:`route-e62b14e`
