@@ -8,6 +8,7 @@ FLOW_BUILD ?= build/$(DESIGN)
 RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
 export DESIGN FLOW_BUILD RTL_FILES
 export QT_QPA_PLATFORM ?= offscreen
+export FLOW_HOME ?= /opt/orfs/flow
 
 YOSYS ?= yosys
 OPENROAD ?= openroad

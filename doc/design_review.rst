@@ -1,11 +1,11 @@
 Quercus-UTX design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers who had
-no part in it and worked concrete cases through it. A second reading of the plan later
-added the cases R2-1 to R2-6. Each row gives the failing case, its severity, the fix or
-the reason for none, and the test or run that covers it. Test names are runs of the
-top-level testbench (``+test=NAME``) unless the row names a flow run.
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. A second reading of the plan added the cases R2-1 to R2-6, and the cases
+L-1 to L-3 came from the runs of the design. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it. Test names
+are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,25 @@ top-level testbench (``+test=NAME``) unless the row names a flow run.
      - medium
      - Shadow writes are refused with ``cfg_err`` while a commit is pending.
      - ``config``
+   * - L-1
+     - The active taps and the symbol window stood once in the spine, so each of 80 tap
+       flops fed the filters of three slices, up to 120 um away, and the placed design
+       kept 549 endpoints within 50 ps of the period.
+     - medium
+     - Each slice keeps its own copy of the window and of its active taps, loaded from
+       the broadcast. Latency is unchanged.
+     - run ``place-margin``
+   * - L-2
+     - The floorplan set the macros' x from the cluster's centre, so M5 tracks ran along
+       the inner edges of macro pins and the detailed router stopped with DRT-0255.
+     - high
+     - Each macro's pin edge is placed at a set distance from the M5 tracks.
+     - runs ``route-pin-access`` and ``route-e62b14e``
+   * - L-3
+     - The sizing rule chose 6 lanes, which give 3.1875 GBd against the 4.25 GBd that
+       the requirements name for four symbols a cycle.
+     - medium
+     - None in the design: the rule and the lane-count item accept 6 lanes, and the
+       sign-off goal is written per lane. The choice is recorded and stays open in the
+       README.
+     - run ``synth-lanes``; ``workload`` figures
