@@ -38,3 +38,15 @@ and moved the fault to the ramp macro's 36 nm pins. The floorplan now puts every
 pin edge on an M5 track (the west edge of an R0 macro, the east edge of an MY one), so
 the next track lies 48 nm inside the macro, beyond every pin. Abutting macros stand a few
 nanometres apart and the channel is 15.024 um wide.
+
+A third try, not committed, put the cluster's 24 nm pins 12 nm inside the nearest track
+outside the macro, as in the placement that routed, and the ramp macro's pins 29 nm
+inside, as in the routed trial. The router stopped again in its first iteration on the
+ramp macro::
+
+  [ERROR DRT-0255] Maze Route cannot find path of net u_framer.ramp_rdata\[16\]
+    in worker of routeBox ( 119700 7980 ) ( 123690 11970 ).
+
+So the track offset alone does not decide access to the ramp macro's pins. Its place
+against the macro grid's M5 straps, which follow the macro, and against the core grid's
+straps is the next thing to read.
