@@ -30,10 +30,27 @@ The router's violations after its tenth iteration, by layer::
   eolKeepOut           0      0    414      0     51      0
 
 The trial of run ``route-trial``, with the macros at their earlier places, fell from
-8,941 violations to 0 in seven iterations. Most of the violations here are end-of-line
-keep-outs on M5, the layer by which the router leaves the macros' M4 pins. Their places
-were not read, since the router writes its report only at the end. The likely cause is
-the new macro placement of commit 33afc7f, whose M5 track on each pin's outer edge puts
-the router's vias against the macro's edge. This is the next work: read the violations'
-places, and choose the macro offset that keeps the M5 tracks off both edges of the 24
-and 36 nm pins, which both earlier placements that routed had.
+8,941 violations to 0 in seven iterations.
+
+Where the violations lie
+------------------------
+
+A second detailed route of the same global routes, stopped after its fifth iteration with
+the router's report written at each one, had 785 violations left. 755 of them lie between
+x = 123.0 and 123.6 um, that is, on the pin edges of ``u_fifo0`` (123.204 to 123.228, MY)
+and ``u_ramp`` (123.372 to 123.408, R0); 26 more lie on the pin edge of ``u_fifo1``
+(138.252)::
+
+  x (um)   violations     layers
+  123.4        662        M5 eolKeepOut and shorts, V4/V5 cut spacing (ramp pins)
+  123.3         48
+  123.2         41        M5 shorts and keep-outs (fifo0 pins)
+  138.2         22        (fifo1 pins)
+
+Each pin edge lies on an M5 track (the placement of commit 33afc7f), and that track is the
+only one that crosses the pins. The router drops every pin's via onto it, so the vias of
+neighbouring pins stack in one M5 column: the ramp macro's 36 nm pins, 48 nm apart, give
+most of the shorts. In the placement that routed, no track crossed the 24 nm pins (they lay
+12 nm from a track on each side) and the ramp's pins lay 5 nm inside a track, so the router
+reached them on M4. The floorplan now puts every pin at those offsets (run
+``route-pin-offset``).

@@ -2,10 +2,14 @@ include = "signoff/quercus_utx.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; a trial database elsewhere is judged with -D flow_build=FOLDER.
+[vars]
+flow_build = "build/quercus_utx"
+
 [files]
-synth = "build/quercus_utx/1_synth.v"
-odb = "build/quercus_utx/6_final.odb"
-gds = "build/quercus_utx/6_final.gds"
+synth = "$flow_build/1_synth.v"
+odb = "$flow_build/6_final.odb"
+gds = "$flow_build/6_final.gds"
 
 [[mode]]
 name = "func"

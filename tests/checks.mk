@@ -129,7 +129,8 @@ scan-selftest-cut: $(CELL_MODELS) $(SCAN_DB) $(SCAN_CHAINS)
 # RESET SIMULATION
 RESET_BUILD = $(CHECKS_BUILD)/reset
 RESET_BENCH = tests/reset/reset_tb.sv
-RESET_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+# The final netlist once it exists, as for the scan run; the synthesized one before.
+RESET_NETLIST ?= $(if $(wildcard $(FLOW_BUILD)/6_final.v),$(FLOW_BUILD)/6_final.v,$(FLOW_BUILD)/1_synth.v)
 
 reset-sim: reset-sim-rtl reset-sim-netlist
 

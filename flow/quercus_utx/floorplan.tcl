@@ -50,21 +50,46 @@ set ramp [find_macro fakeram7_64x28 u_ramp]
 set cluster_width [expr {[width_of $pattern_x] + [width_of $fifo0] + $channel_width + [width_of $fifo1] + [width_of $pattern_y]}]
 set cluster_left [expr {$middle - $cluster_width / 2.0}]
 
-# A macro's pins are 24 or 36 nm wide on its pin edge. Where an M5 track runs along a pin's inner
-# edge, the router finds no access to the pin (DRT-0255 on pattern_x, fifo1 and ramp), so every
-# pin edge goes onto an M5 track. Abutting macros then stand a few nanometres apart.
-proc track_at_or_above {x} {
+# A macro's pins are 24 nm (36 nm on the ramp macro) squares of M4 on its pin edge, and the M5
+# tracks run every 48 nm. Where a track runs along a pin's edge, the router either finds no access
+# (DRT-0255 with the track on the inner edge) or stacks every pin's via on that one track (about
+# 700 shorts and end-of-line keep-outs on M5 with the track on the outer edge, run route-e62b14e).
+# So each pin stands between two tracks and is reached on M4: the 24 nm pins 12 nm east of a track,
+# the 36 nm pins 5 nm, which are the offsets of the trial placement that routed clean.
+set pin_track_offset {fakeram7_64x28 0.005 fakeram_256x64 0.012 fakeram7_256x32 0.012}
+
+proc track_at_or_below {x} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
     lassign [$grid getGridPatternX 0] origin count step
-    set tracks [expr {int(ceil(double([ord::microns_to_dbu $x] - $origin) / $step))}]
+    set tracks [expr {int(floor(double([ord::microns_to_dbu $x] - $origin) / $step))}]
     return [ord::dbu_to_microns [expr {$origin + $tracks * $step}]]
 }
 
+# The pin's west edge goes to the given offset east of the first track at or below x + 0.048, so
+# that the macro moves east by less than one track pitch.
+proc pin_width {inst} {
+    set widths {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend widths [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]]
+            }
+        }
+    }
+    return [tcl::mathfunc::max {*}$widths]
+}
+
 proc place_on_track {inst x y orientation} {
+    global pin_track_offset
+    set offset [dict get $pin_track_offset [[$inst getMaster] getName]]
+    set pin [pin_width $inst]
     if {$orientation eq "MY"} {
-        set x [expr {[track_at_or_above [expr {$x + [width_of $inst]}]] - [width_of $inst]}]
+        set pin_west [expr {$x + [width_of $inst] - $pin}]
+        set pin_west [expr {[track_at_or_below [expr {$pin_west + 0.048}]] + $offset}]
+        set x [expr {$pin_west + $pin - [width_of $inst]}]
     } else {
-        set x [track_at_or_above $x]
+        set x [expr {[track_at_or_below [expr {$x + 0.048}]] + $offset}]
     }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
