@@ -78,3 +78,23 @@ stage does not give.
      - 814 (iteration 10)
      - 7,514.8
      - :doc:`route-e62b14e`
+   * - route-pin-offset
+     - e6831b3
+     - detailed route, not converging
+     - -1.5 (global route)
+     - -
+     - +12.9 (FF)
+     - 0
+     - 798 (iteration 14)
+     - -
+     - :doc:`route-pin-offset`
+   * - signoff-trial
+     - e6831b3 (earlier netlist)
+     - sign-off run, layout, decks and timing
+     - +1.1
+     - 0
+     - +10.4 (FF)
+     - -
+     - 0 (deck)
+     - 7,320.2
+     - :doc:`signoff-trial`

@@ -24,11 +24,29 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # M5 straps cross the macros' M4 supply rails and join the M6 straps of the core grid above.
-define_pdn_grid -name macros -macro -cells $macros -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+set ramp_macro fakeram7_64x28
+define_pdn_grid -name macros -macro -cells [lsearch -all -inline -not -exact $macros $ramp_macro] \
+    -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+
+# The ramp macro is 6 um tall, so only one M6 strap of each net of the core grid crosses it,
+# and the sign-off drop analysis of a routed trial read 3.8% on VDD and 4.0% on VSS at this
+# macro, against 1.3% at the worst cell. Its grid has M5 straps at half the pitch and M6 straps
+# of its own at half the core's pitch, in phase with the core's, joined to the M7 straps above.
+set ramp_inst [lindex [lsearch -all -inline -glob [lmap inst [find_macros] {
+    expr {[[$inst getMaster] getName] eq $ramp_macro ? $inst : ""}}] ?*] 0]
+set core_bottom [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set ramp_bottom [ord::dbu_to_microns [[$ramp_inst getBBox] yMin]]
+set ramp_m6_offset [expr {fmod($core_bottom + 0.513 - $ramp_bottom + 100 * 2.7, 2.7)}]
+define_pdn_grid -name ramp -macro -cells $ramp_macro -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid ramp -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_stripe -grid ramp -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset $ramp_m6_offset
+add_pdn_connect -grid ramp -layers {M4 M5}
+add_pdn_connect -grid ramp -layers {M5 M6}
+add_pdn_connect -grid ramp -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
