@@ -25,11 +25,19 @@ Result
 ------
 
 The pin offsets alone did not bring the router to convergence: the count stayed near 800,
-as in run ``route-e62b14e``. The places of these violations were not read in this run,
-since the router writes its report only at the end; a route of the same global routes
-with a report after each iteration was started to read them. The pin offsets stay, since
-they remove the stacked vias that run ``route-e62b14e`` showed, but routing of the current
-design is still open.
+as in run ``route-e62b14e``. A second route of the same global routes, with the router's
+report after each iteration, had 1,209 violations after its third iteration, 774 of them
+at x = 123 um and y = 10 to 15 um, beside the ramp macro's pins (pin edge at 123.377),
+and 68 more just above::
+
+  violations by layer and kind, third iteration
+  M5 eolKeepOut 416   M4 eolKeepOut 178   M5 short 91   V4 cut spacing 91   M4 short 90
+
+There a pair of the core grid's M7 straps (121.608 to 123.240) ends 0.14 um west of the
+pin edge, and its via stacks down to the M6 straps at y = 12.2 to 12.9 um lie on the pins'
+way out. In the trial placement that routed, the nearest M7 pair lay 1 um inside the
+macro, east of its pins. The floorplan of the next commit keeps the ramp macro's pin
+edge 1.5 um from every M7 pair (pin edge at 124.769); it has not yet been routed.
 
 Against run ``route-e62b14e`` the port registers of ``clk_core`` moved from 36.2 to 56.4
 ps from the mean arrival, over the sign-off bar of 47.05 ps, with the same clock-tree

@@ -107,7 +107,19 @@ set channel_right [ord::dbu_to_microns [[$fifo1 getBBox] xMin]]
 # The ramp macro stands in the spine under the channel, halfway between the core edge and the
 # cluster, with its pin edge on a track like the cluster's.
 set ramp_bottom [track_below [expr {$core_bottom + ($cluster_bottom - $core_bottom - [height_of $ramp]) / 2.0}]]
-place_on_track $ramp [expr {$middle - [width_of $ramp] / 2.0}] $ramp_bottom R0
+# The router's reports put 774 of 1,209 violations beside the ramp macro's pins where its pin
+# edge stood 0.14 um east of a pair of M7 straps, whose via stacks to M6 lie on the pins' way
+# out (run route-pin-offset). The pin edge keeps 1.5 um from every M7 pair, as in the trial
+# placement that routed, where the nearest pair lay 1 um inside the macro. The pairs follow the
+# core grid of pdn.tcl: M7 straps 0.544 um wide and apart, pitch 10.8 um, offset 2.0 um.
+set ramp_x [expr {$middle - [width_of $ramp] / 2.0}]
+for {set pair [expr {$core_left + 2.0 - 0.272}]} {$pair < $core_right} {set pair [expr {$pair + 10.8}]} {
+    set pair_east [expr {$pair + 0.544 * 3}]
+    if {$ramp_x > $pair - 1.5 && $ramp_x < $pair_east + 1.5} {
+        set ramp_x [expr {$pair_east + 1.5}]
+    }
+}
+place_on_track $ramp $ramp_x $ramp_bottom R0
 
 # CHANNEL
 # Halos leave the channel less than a tap row, so its rows go and a soft blockage keeps the
