@@ -42,3 +42,14 @@ edge 1.5 um from every M7 pair (pin edge at 124.769); it has not yet been routed
 Against run ``route-e62b14e`` the port registers of ``clk_core`` moved from 36.2 to 56.4
 ps from the mean arrival, over the sign-off bar of 47.05 ps, with the same clock-tree
 scripts: the tree follows the placement, which changed with the macros' offsets.
+
+Clock tree and global route of commit 6d85847
+---------------------------------------------
+
+With the ramp macro moved and its own power grid, the same scripts gave after the tree
+setup WNS 0.0 ps at SS, hold WNS +43.9 ps at SS and +15.0 ps at FF, and ``clk_core`` port
+registers 84.2 ps from the mean arrival (limit 47.05 ps); on global routes setup WNS
++10.4 ps at SS and hold WNS +45.9 ps at SS and +15.0 ps at FF. Its detailed route had not
+run when this record was written. The port-register offset moves with each placement, from
+36.2 to 84.2 ps over three runs of the same tree scripts, so the tree does not yet control
+it.
