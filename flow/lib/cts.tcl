@@ -108,6 +108,52 @@ foreach {pin root} $sram_clocks {
 }
 global_connect
 
+# LEGALIZATION
+# The tree's cells are locked once legal, so that the legalization of delay buffers and of
+# later repairs leaves the tree in place.
+proc clock_tree_cells {} {
+    set block [ord::get_db_block]
+    set cells {}
+    set pending {}
+    foreach port {clk_core clk_cfg} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || [dict exists $cells $inst]} {
+                continue
+            }
+            if {[string match BUF* $master]} {
+                set output [$inst findITerm Y]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            dict set cells $inst 1
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    dict keys $cells
+}
+
+proc lock_clock_tree {} {
+    foreach inst [clock_tree_cells] {
+        $inst setPlacementStatus LOCKED
+    }
+}
+
+# The tree builder leaves its buffers where it computed them, on top of other cells; they are
+# legalized before any arrival is measured.
+detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+lock_clock_tree
+
+
 # CONSTRAINTS ON THE BUILT TREE
 # Sourced again so that the port budgets count from the registers' mean clock arrival.
 read_constraints
@@ -228,6 +274,123 @@ foreach entry $bypassed {
     puts $report [format "%s %s bypassed at a mean gap of %s ps for %s ps" {*}$entry]
 }
 close $report
+# PORT REGISTER BALANCE
+# Registers on port paths must stand near the mean clock arrival, since the port budgets count
+# from it. The tree builder knows nothing of them, and over three placements its offsets at SS
+# were 36, 56 and 84 ps. A port register that arrives early gets a delay buffer on its clock pin;
+# one that arrives late moves to the nearest leaf net of its own branch (behind the same clock
+# gate, or behind none) whose registers arrive near the mean. The tree's cells are locked first,
+# so that the legalization of the delay buffers and of later repairs leaves the tree in place.
+proc sta_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc branch_root {net} {
+    while {1} {
+        set driver [leaf_driver_or_port $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc retard {pin cell serial} {
+    set inst [$pin getInst]
+    set name "[$inst getName].port_delay$serial"
+    insert_buffer -buffer_cell $cell -net [[$pin getNet] getName] \
+        -load_pins [list [get_pins [$inst getName]/CLK]] \
+        -location [lmap v [center_of [$inst getBBox]] {ord::dbu_to_microns $v}] \
+        -buffer_name $name -net_name "$name.clk"
+}
+
+# The nearest leaf net of the register's branch whose registers arrive within half the window
+# of the mean, with room for one more sink; "" if there is none.
+proc earlier_leaf {inst times mean} {
+    global port_window port_leaf_fanout
+    set pin [$inst findITerm CLK]
+    set own [$pin getNet]
+    lassign [center_of [$inst getBBox]] x0 y0
+    set best ""
+    foreach leaf [leaf_nets [branch_root $own]] {
+        if {$leaf eq $own} {
+            continue
+        }
+        set sum 0.0
+        set count 0
+        foreach iterm [$leaf getITerms] {
+            set name [sta_name [$iterm getInst]]
+            if {[is_register_clock $iterm] && [dict exists $times $name]} {
+                set sum [expr {$sum + [dict get $times $name]}]
+                incr count
+            }
+        }
+        if {!$count || [llength [$leaf getITerms]] > $port_leaf_fanout
+            || abs($sum / $count - $mean) > $port_window / 2.0} {
+            continue
+        }
+        lassign [center_of [[leaf_driver $leaf] getBBox]] x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+set port_changes {}
+set port_cells [port_registers]
+foreach clock {clk_core clk_cfg} {
+    for {set round 1} {$round <= $port_rounds} {incr round} {
+        set times [dict get [clock_arrivals] [list $clock ss]]
+        set values [dict values $times]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set changed 0
+        foreach cell $port_cells {
+            if {![dict exists $times $cell]} {
+                continue
+            }
+            set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+            if {$inst eq "NULL"} {
+                error "no instance $cell in the database"
+            }
+            set offset [expr {[dict get $times $cell] - $mean}]
+            if {abs($offset) <= $port_window} {
+                continue
+            }
+            if {[[$inst getMaster] isBlock]} {
+                lappend port_changes [list $clock $round $cell "left alone, a macro," [format %.1f $offset]]
+                continue
+            }
+            set pin [$inst findITerm CLK]
+            if {$offset < 0} {
+                retard $pin $port_delay_cell $round
+                lappend port_changes [list $clock $round $cell "delayed" [format %.1f $offset]]
+                incr changed
+            } elseif {[set leaf [earlier_leaf $inst $times $mean]] ne ""} {
+                $pin disconnect
+                $pin connect $leaf
+                lappend port_changes [list $clock $round $cell "moved to [$leaf getName]" [format %.1f $offset]]
+                incr changed
+            } else {
+                lappend port_changes [list $clock $round $cell "left alone, no earlier leaf," [format %.1f $offset]]
+            }
+        }
+        if {!$changed} {
+            break
+        }
+        detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+        lock_clock_tree
+        estimate_parasitics -placement
+    }
+}
+set report [open $out/reports/4_cts.port_registers.txt w]
+foreach entry $port_changes {
+    puts $report [format "%s round %s: %s %s at %s ps from the mean" {*}$entry]
+}
+close $report
+
 report_clock_tree 4_cts.tree
 write_figures 4_cts.tree [concat [clock_figures] [slack_figures]]
 

@@ -68,4 +68,12 @@ if {[check_antennas]} {
     error "antenna violations, see $out/reports/5_global.antennas.txt"
 }
 
+# The clock tree's cells were locked after the tree for the legalizations; they are saved
+# placed again.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 save_stage 5_global

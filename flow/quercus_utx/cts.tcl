@@ -12,3 +12,11 @@ set slew_margin 30                          ;# %
 set cap_margin 20                           ;# %
 set setup_margin 10                         ;# ps
 set hold_margin 15                          ;# ps, for the difference to extracted parasitics
+
+# PORT REGISTERS
+# Sign-off holds port registers within 5% of the period of the mean arrival (47 ps); the tree
+# step brings them within 25 ps at SS on placement parasitics, leaving the rest for routing.
+set port_window 25                          ;# ps
+set port_delay_cell BUFx2_ASAP7_75t_L
+set port_rounds 6
+set port_leaf_fanout 32                     ;# sinks on a leaf net that takes a late port register
