@@ -20,8 +20,10 @@ global_connect
 
 # DETAILED ROUTE
 set_thread_count $::env(ROUTE_THREADS)
+# A report after every iteration shows where a route that stops converging is stuck.
 detailed_route \
     -output_drc $out/reports/5_route.drc.rpt \
+    -drc_report_iter_step 1 \
     -droute_end_iter $route_iterations \
     -verbose 1
 if {![design_is_routed]} {

@@ -30,12 +30,34 @@ proc height_of {inst} {
     ord::dbu_to_microns [[$inst getMaster] getHeight]
 }
 
-# Macro origins go on the M4 tracks, so that their M4 pins lie on track.
-proc track_below {y} {
+# A macro's signal pins are M4 rectangles on its pin edge, 24 nm tall, 48 nm from its origin and
+# on a pitch of whole M4 tracks. With the origin on an M4 track, a track ran along every pin's
+# lower edge: the router found no planar access on M4 (none of 4,632 macro access points) and
+# reached each pin by a via beside it, and one such via was left unconnected (DRT-0206 in the
+# first iteration of the route of commit 5432316). The macro goes to the highest y at or below
+# the given one that puts the centre of every pin on an M4 track.
+proc pin_centre {mterm} {
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    expr {([$box yMin] + [$box yMax]) / 2}
+}
+
+proc pins_on_track_below {inst y} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
     lassign [$grid getGridPatternY 0] origin count step
-    set tracks [expr {([ord::microns_to_dbu $y] - $origin) / $step}]
-    return [ord::dbu_to_microns [expr {$origin + $tracks * $step}]]
+    set centres {}
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+            lappend centres [pin_centre $mterm]
+        }
+    }
+    set first [lindex $centres 0]
+    foreach centre $centres {
+        if {($centre - $first) % $step} {
+            error "[[$inst getMaster] getName] has pins off the M4 pitch of $step"
+        }
+    }
+    set tracks [expr {([ord::microns_to_dbu $y] + $first - $origin) / $step}]
+    return [ord::dbu_to_microns [expr {$origin + $tracks * $step - $first}]]
 }
 
 # MACRO CLUSTER
@@ -94,7 +116,7 @@ proc place_on_track {inst x y orientation} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-set cluster_bottom [track_below [expr {$core_top - [height_of $fifo0]}]]
+set cluster_bottom [pins_on_track_below $fifo0 [expr {$core_top - [height_of $fifo0]}]]
 set x $cluster_left
 foreach {inst orientation gap} [list $pattern_x R0 0 $fifo0 MY $channel_width $fifo1 R0 0 $pattern_y MY 0] {
     place_on_track $inst $x $cluster_bottom $orientation
@@ -105,8 +127,8 @@ set channel_left [ord::dbu_to_microns [[$fifo0 getBBox] xMax]]
 set channel_right [ord::dbu_to_microns [[$fifo1 getBBox] xMin]]
 
 # The ramp macro stands in the spine under the channel, halfway between the core edge and the
-# cluster, with its pin edge on a track like the cluster's.
-set ramp_bottom [track_below [expr {$core_bottom + ($cluster_bottom - $core_bottom - [height_of $ramp]) / 2.0}]]
+# cluster, with its pins on M4 tracks like the cluster's.
+set ramp_bottom [pins_on_track_below $ramp [expr {$core_bottom + ($cluster_bottom - $core_bottom - [height_of $ramp]) / 2.0}]]
 # The router's reports put 774 of 1,209 violations beside the ramp macro's pins where its pin
 # edge stood 0.14 um east of a pair of M7 straps, whose via stacks to M6 lie on the pins' way
 # out (run route-pin-offset). The pin edge keeps 1.5 um from every M7 pair, as in the trial
