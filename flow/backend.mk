@@ -11,7 +11,9 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(BACKEND_COMMON) flow/lib/global_route.tcl \
 	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl
-FINAL_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/finish.tcl
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl \
+	flow/$(DESIGN)/route.tcl
+FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \
 	flow/constraints/quercus_utx_func.sdc
 VIEW_CORNERS = ss tt ff
@@ -23,11 +25,12 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 GDS_INPUTS = $(FLOW_BUILD)/6_final.def $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	$(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py $(shell command -v $(KLAYOUT))
 
-.PHONY: cts global-route route final gds views
+.PHONY: cts global-route route eco final gds views
 
 cts: $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_global.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: gds views
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/6_final_$(corner).lib)
@@ -49,6 +52,13 @@ $(FLOW_BUILD)/5_route.md5: $(ROUTE_INPUTS) FORCE
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/route.tcl,5_route)
+
+# Fixes on the routed database: clock sinks far from their leaf driver.
+$(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE
+	$(call content_stamp,$(ECO_INPUTS))
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.md5
+	$(call run_stage,$(OPENROAD_RUN) flow/lib/eco.tcl,5_eco)
 
 $(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(FINAL_INPUTS))

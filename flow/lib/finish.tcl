@@ -1,7 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
 read_corner_libraries
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 set block [ord::get_db_block]
 read_constraints
 set_parasitics
@@ -33,14 +33,14 @@ foreach corner $corners {
 }
 
 # REPORTS
-set router [open $out/reports/5_route.txt]
+set router [open $out/reports/5_eco.txt]
 set violations ""
 while {[gets $router line] >= 0} {
     regexp {^router_violations (\d+)$} $line -> violations
 }
 close $router
 if {$violations eq ""} {
-    error "no router_violations line in $out/reports/5_route.txt"
+    error "no router_violations line in $out/reports/5_eco.txt"
 }
 
 report_clock_tree 6_final

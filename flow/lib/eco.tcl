@@ -1,0 +1,160 @@
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+source flow/$design/route.tcl
+source flow/$design/eco.tcl
+read_corner_libraries
+read_db $out/5_route.odb
+set block [ord::get_db_block]
+read_constraints
+set_parasitics
+
+# ECO ON THE ROUTED DATABASE
+# Clock sinks far from their leaf driver. The tree builder clusters sinks by its own placement
+# estimate, and one cluster of the routed design of commit ac0b9ab held a register 96 um from
+# the rest, whose clock pin then read 68.8 ps of slew at TT against sign-off's 60. Each register
+# clock pin farther than the reach from its leaf driver moves to the nearest leaf net of its own
+# branch (behind the same clock gate, or behind none), and both nets are routed again. No cell
+# moves, so placement and fill stay as they are.
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_register_clock {iterm} {
+    expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+proc is_buffer {inst} {
+    expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+# The net above a leaf through tree buffers alone: a clock gate's output or the clock port's net.
+proc branch_root {net} {
+    while {[is_buffer [set driver [net_driver $net]]]} {
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Nets below a branch root through tree buffers alone that reach register clock pins.
+proc leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[is_register_clock $iterm]} {
+                set sinks 1
+            } elseif {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                set output [[$iterm getInst] findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        if {$sinks} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc distance {a b} {
+    lassign $a xa ya
+    lassign $b xb yb
+    ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set reach [ord::microns_to_dbu $eco_leaf_reach]
+set moves {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || ![is_register_clock $pin] || [set net [$pin getNet]] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {![is_buffer $driver]} {
+        continue
+    }
+    set here [centre $inst]
+    set away [distance $here [centre $driver]]
+    if {$away <= $eco_leaf_reach} {
+        continue
+    }
+    set best ""
+    foreach leaf [leaf_nets [branch_root $net]] {
+        if {$leaf eq $net || [llength [$leaf getITerms]] > $eco_leaf_fanout} {
+            continue
+        }
+        set d [distance $here [centre [net_driver $leaf]]]
+        if {$best eq "" || $d < $best_distance} {
+            set best $leaf
+            set best_distance $d
+        }
+    }
+    if {$best eq "" || $best_distance >= $away} {
+        lappend moves [format "%s %.1f um from %s, left: no nearer leaf" [$inst getName] $away [$net getName]]
+        continue
+    }
+    lappend moves [format "%s %.1f um from %s, moved to %s at %.1f um" \
+        [$inst getName] $away [$net getName] [$best getName] $best_distance]
+    lappend changes $pin $net $best
+}
+
+set report [open $out/reports/5_eco.moves.txt w]
+puts $report [join $moves \n]
+close $report
+
+set touched {}
+if {[info exists changes]} {
+    global_route -start_incremental
+    foreach {pin old new} $changes {
+        $pin disconnect
+        $pin connect $new
+        dict set touched $old 1
+        dict set touched $new 1
+    }
+    foreach net [dict keys $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    if {![design_is_routed]} {
+        error "nets are left unrouted"
+    }
+}
+
+# REPORTS
+set violations 0
+if {[file exists $out/reports/5_eco.drc.rpt] && [dict size $touched]} {
+    set report [open $out/reports/5_eco.drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $report
+} else {
+    set report [open $out/reports/5_route.txt]
+    while {[gets $report line] >= 0} {
+        regexp {^router_violations (\d+)$} $line -> violations
+    }
+    close $report
+}
+write_figures 5_eco [list eco_moves [expr {[dict size $touched] ? [llength $changes] / 3 : 0}] router_violations $violations]
+
+save_stage 5_eco

@@ -1,0 +1,6 @@
+# ECO
+# A register clock pin farther than this from its leaf driver moves to a nearer leaf of its
+# branch. In the routed design of commit ac0b9ab all but one register stood within 43 um of
+# their leaf driver, and that one 96 um away.
+set eco_leaf_reach 60                       ;# um, Manhattan, centre to centre
+set eco_leaf_fanout 32                      ;# sinks on a leaf net that takes a moved register
