@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 set share [expr {double($slvt) / $cells}]
 puts [format "slvt_cells %d of %d" $slvt $cells]
-expect {$share <= $slvt_limit} [format "SLVT share %.2f%%, limit %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
+expect {$share <= $slvt_limit} [format "SLVT share %.2f%%, limit %.1f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 
 # PIN ORDER
 # Along each edge the pins must stand in the committed order: west to east on the long
