@@ -11,7 +11,7 @@ CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(BACKEND_COMMON) flow/lib/global_route.tcl \
 	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
 	flow/$(DESIGN)/route.tcl
 FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \

@@ -4,3 +4,5 @@
 # their leaf driver, and that one 96 um away.
 set eco_leaf_reach 60                       ;# um, Manhattan, centre to centre
 set eco_leaf_fanout 32                      ;# sinks on a leaf net that takes a moved register
+set eco_hold_cell BUFx2_ASAP7_75t_R         ;# delay buffer at the end of a path from a moved register
+set eco_hold_rounds 4
