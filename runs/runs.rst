@@ -98,3 +98,33 @@ stage does not give.
      - 0 (deck)
      - 7,320.2
      - :doc:`signoff-trial`
+   * - route-5432316
+     - 5432316
+     - detailed route, stopped (DRT-0206)
+     - +11.5 (global route)
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 6,179 (iteration 0)
+     - -
+     - :doc:`route-connectivity`
+   * - route-ac0b9ab
+     - ac0b9ab
+     - detailed route, clean
+     - +7.1 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0 (iteration 4)
+     - 7,490.5
+     - :doc:`route-connectivity`
+   * - signoff-ac0b9ab
+     - ac0b9ab, ECO of 508513b
+     - make signoff; second sign-off run after the ECO
+     - +8.0
+     - 0
+     - +3.3 (FF); -12.3 (FF) after the ECO
+     - -
+     - 0 (deck)
+     - 7,490.5
+     - :doc:`signoff-ac0b9ab`
