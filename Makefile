@@ -163,10 +163,12 @@ check-final-selftest: $(FLOW_BUILD)/6_final.odb
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run in both modes and the project's own checks. Every part
-# runs even when an earlier one fails, and the target fails if any did.
+# runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	for target in scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest; do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
