@@ -428,7 +428,8 @@ Floorplan
 The synthesis of commit 514dcfd at 6 lanes gave 48,773 cells of 6,633.8 um2, and the
 five macros take 2,194.5 um2. At 54% starting utilization the core is 259.20 by
 63.18 um inside a die of 261.36 by 65.34 um, with a 1.08 um margin all round
-(run ``place-margin``). The outline is fixed from RTL freeze on.
+(run ``place-margin``). The RTL froze at commit 514dcfd, and the outline is fixed from
+then on; the signed-off layout has this outline (run ``signoff-6ba34af``).
 
 ::
 

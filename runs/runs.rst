@@ -128,3 +128,13 @@ stage does not give.
      - 0 (deck)
      - 7,490.5
      - :doc:`signoff-ac0b9ab`
+   * - signoff-6ba34af
+     - 6ba34af
+     - make signoff, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (deck)
+     - 7,477.2
+     - :doc:`signoff-6ba34af`

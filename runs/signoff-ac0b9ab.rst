@@ -55,7 +55,7 @@ sign-off run on that database passed the clock slew, but the register now launch
 
 That run also compared the database with a GDS streamed before the ECO, so its drc and
 lvs items reported the ECO's own wires as missing; the GDS was not rebuilt by the
-checks that rebuilt the database. Commit 9c8a533 adds hold buffers on paths from moved
+checks that rebuilt the database. Commit 830ea86 adds hold buffers on paths from moved
 registers to the ECO; a dry run on this database put two buffers on that scan input
 (+15.2 ps on placement parasitics). The IR drop is addressed by the ramp grid of commit
 b4c31c0.

@@ -1,0 +1,18 @@
+name,figure,value
+quercus_utx,bench_lanes,6
+quercus_utx,bench_start_latency_cycles,12
+quercus_utx,bench_symbol_rate_mbd,3188.1
+quercus_utx,cell_area_um2,7477.19
+quercus_utx,core_area_um2,16376.3
+quercus_utx,die_area_um2,17077.3
+quercus_utx,excepted_endpoints,3198
+quercus_utx,exceptions,16
+quercus_utx,hold_slack_ns,0.01075
+quercus_utx,max_delays_ns,10.941
+quercus_utx,period_ns,0.941
+quercus_utx,power_mw,45.999
+quercus_utx,setup_slack_ns,0.030895
+quercus_utx,symbol_rate_margin_mbd,0.597
+quercus_utx,synth_cells,48773
+quercus_utx,timed_endpoints,24742
+quercus_utx,wire_length_um,261129
