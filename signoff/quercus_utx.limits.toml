@@ -96,3 +96,9 @@ min = 0
 [[goal]]
 figure = "bench_start_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: the 261.36 by 65.34 um die that 54% starting utilization gave
+[[goal]]
+figure = "die_area_um2"
+min = 17077
+max = 17078
