@@ -177,3 +177,6 @@ signoff: $(FLOW_BUILD)/6_final.gds
 include flow/backend.mk
 include tests/checks.mk
 include tb/assert.mk
+include flow/clock.mk
+include flow/handoff.mk
+include flow/pictures.mk
