@@ -3,7 +3,7 @@ Quercus-UTX design review
 
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. A second reading of the plan added the cases R2-1 to R2-6, and the cases
-L-1 to L-3 came from the runs of the design. Each row gives the failing case, its
+from L-1 on came from the runs of the design and from later changes to it. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
@@ -151,7 +151,38 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - The sizing rule chose 6 lanes, which give 3.1875 GBd against the 4.25 GBd that
        the requirements name for four symbols a cycle.
      - medium
-     - None in the design: the rule and the lane-count item accept 6 lanes, and the
-       sign-off goal is written per lane. The choice is recorded and stays open in the
-       README.
-     - run ``synth-lanes``; ``workload`` figures
+     - The block is built with 6 lanes, and the count is settled. The lane-count item
+       accepts them, the sign-off goal is written per lane, and 8 lanes would add about
+       14,900 cells to a frozen outline. The specification and the README state the
+       decision and both rates.
+     - run ``synth-lanes``; ``workload`` figures of run ``signoff-6ba34af`` (3188.1 MBd
+       at 6 lanes)
+   * - L-4
+     - The outline was fixed at RTL freeze in the specification alone, so a later
+       floorplan change could move the die that the chip plans for and still sign off.
+     - medium
+     - The sign-off limits hold the die area between 17,077 and 17,078 um2, the
+       261.36 by 65.34 um outline.
+     - ``goals`` check of the next sign-off run; run ``signoff-6ba34af``, made before
+       the goal was added, measured 17,077.26 um2
+   * - L-5
+     - The fakeram macros have one typical Liberty view each, with flat tables and no
+       layout, yet SRAM-path slack, macro power, the drop at the macros, DRC and LVS were
+       reported as measured. The worst hold into a macro at FF (+10.8 ps) is within
+       0.1 ps of the block's worst.
+     - medium
+     - Every such figure is marked as an estimate, with the reason, in the README, the
+       specification and the sign-off record. The integration notes require the chip to
+       replace the views and run timing, DRC and LVS again.
+     - notes of the ``slack``, ``power``, ``drc`` and ``lvs`` checks in run
+       ``signoff-6ba34af``
+   * - L-6
+     - The sign-off record gave 25.0 mW for five macros against the requirements'
+       2 mW per active SRAM, with no make-up, so the drop figure could not be read
+       against that assumption.
+     - low
+     - The record and the specification give the make-up, which is each macro's
+       Liberty power for the workload (2.99 mW, mostly clock-pin energy) plus the 2 mW
+       that the limits add. The drop analysis draws the full 46.0 mW, with 4.99 mW in
+       each macro.
+     - instance power table and drop-analysis inputs of run ``signoff-6ba34af``

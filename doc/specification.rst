@@ -32,16 +32,33 @@ burst. The symbol rate is ``LANES/2`` times the clock and the DAC port is
 ``32 x LANES`` bits wide. The RTL and the model serve ``LANES`` of 6 and 8, as described
 under `Lane count of six`_.
 
-The lane count was set once, at the first synthesis, to whichever of 6 and 8 comes
-nearer the planned 50,000 placed cells. That synthesis gave 70,168 cells at 8 lanes and
-55,283 at 6 (runs table, run ``synth-lanes``), so the block is built with 6 lanes. Note
-that 6 lanes give 3.1875 GBd, below the 4.25 GBd that the requirements name for 8 lanes
-and four symbols a cycle. The lane-count item of the requirements accepts 6 to 10, and
-the symbol rate then follows the lane-count formula.
-
 Burst structure and the pipeline are given below in 4-cycle words, as at 8 lanes. At 6
 lanes the unit of the memories and the FIFO is still the 64-bit word of 16 symbols, and
 the cycle counts follow `Lane count of six`_.
+
+Lane count decision
+~~~~~~~~~~~~~~~~~~~
+
+The lane count is decided, and the block is built with 6 lanes. The sizing rule took the
+count once, at the first synthesis, as whichever of 6 and 8 comes nearer the planned
+50,000 placed cells. That synthesis gave 70,168 cells at 8 lanes and 55,283 at 6 (run
+``synth-lanes``), and the signed-off block places 51,233 cells at 6 (run
+``signoff-6ba34af``). The two slices that 8 lanes add come to about 14,900 cells.
+
+=======================  ===================  ===================================
+Lanes                    Symbol rate          Source
+=======================  ===================  ===================================
+8, the planned count     4.25 GBd, 17 Gb/s    rate item of the requirements
+6, the built count       3.1875 GBd,          lane-count formula, ``3 x 1062.5``
+                         12.75 Gb/s           MBd
+6, measured              3188.1 MBd           ``workload`` run of
+                                              ``signoff-6ba34af``
+=======================  ===================  ===================================
+
+The block therefore sends 3.1875 GBd per polarization and not the 4.25 GBd of the rate
+item. The lane-count item accepts 6 to 10 lanes with the rate following from the count,
+and the sign-off goal is written per lane (at least 531.25 MBd a lane), so 6 lanes meet
+it. The DAC port is 192 bits wide.
 
 Burst structure
 ---------------
@@ -61,15 +78,15 @@ uses, with ``P`` preamble words, ``R`` ramp words and pilot period ``K``:
 
 The words of a burst, in order:
 
-===============  =====================  =========================================
-Segment          Words                  Symbols
-===============  =====================  =========================================
-preamble         ``0`` to ``P - 1``     pattern word ``i`` at pattern address ``i``
-body             ``P`` to ``P + B - 1`` payload words in FIFO order, pilot ``j``
-                                        (``j = 0, 1, ...``) at pattern address
-                                        ``192 + (j mod 64)``
-tail             last ``R`` words       tail word ``t`` at pattern address ``t``
-===============  =====================  =========================================
+===============  ======================  =========================================
+Segment          Words                   Symbols
+===============  ======================  =========================================
+preamble         ``0`` to ``P - 1``      pattern word ``i`` at pattern address ``i``
+body             ``P`` to ``P + B - 1``  payload words in FIFO order, pilot ``j``
+                                         (``j = 0, 1, ...``) at pattern address
+                                         ``192 + (j mod 64)``
+tail             last ``R`` words        tail word ``t`` at pattern address ``t``
+===============  ======================  =========================================
 
 The gain of each cycle is 7 bits. Burst words ``0`` to ``R - 1`` take the ramp-up
 profile, from ramp memory word ``w``. The last ``R`` words (the tail) take the
@@ -319,6 +336,50 @@ single-port. Burst reads have priority. A register access to a pattern or ramp m
 waits in a holding register for a cycle without a burst read, which comes within 4
 cycles. The macros are not reset, and their content survives a core reset.
 
+SRAM views and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros are the kit's fakeram stand-ins, and the chip will replace them with its own
+SRAM views. The views installed with the ASAP7 platform hold the following.
+
+=================  ===========================  =================  ===========  ============
+Macro              Instances                    LEF size (um)      Signal pins  Liberty area
+=================  ===========================  =================  ===========  ============
+fakeram_256x64     ``u_fifo0``, ``u_fifo1``     16.72 x 42.00      139          687.971
+fakeram7_256x32    ``u_pattern_x``,             8.36 x 42.00       75           343.985
+                   ``u_pattern_y``
+fakeram7_64x28     ``u_ramp``                   14.63 x 6.00       65           75.247
+=================  ===========================  =================  ===========  ============
+
+* The Liberty is one file for each macro, with a single operating condition
+  (``tt_1.0_25.0``, 0.7 V, 25 C) and no supply pins. There is no slow or fast view, so
+  the flow and the sign-off read the same file at SS, TT and FF.
+* The clock-to-output delay from ``clk`` to ``rd_out`` is 218 ps, the same at every
+  slew and load. The output transition runs from 9 ps at 5 fF to 227 ps at 500 fF.
+  Every input has a setup and a hold of 50 ps, flat, and the minimum period is 157 ps.
+  ``clk`` loads 25 fF and every other input 5 fF.
+* The power tables give 1.345 pJ at each edge of ``clk``, 0.013 pJ at each edge of any
+  other input, and 128.9 uW of leakage. The three macros carry the same figures
+  whatever their size.
+* The LEF has class BLOCK, signal pins on M4 along the west edge, VDD and VSS as M4 rails
+  across the full width every 0.768 um, an obstruction over the whole outline on M1 to
+  M4, and no antenna data.
+* There is no layout. The kit ships no GDS for any fakeram macro, so the macros are
+  empty cells in the block's GDS.
+
+Every figure that rests on these views is an estimate, because the views are typical
+only, flat, the same for every size and without layout:
+
+* Setup and hold of paths into and out of the macros. The constraints derate the
+  macros' cell delays by 10% early and late in place of slow and fast views. In run
+  ``signoff-6ba34af`` the worst setup into a macro was +44.6 ps at SS (``we_in`` of
+  ``u_pattern_y``) and the worst hold +10.8 ps at FF (``wd_in[7]`` of ``u_fifo1``),
+  within 0.1 ps of the worst hold of the block.
+* Macro power, which makes up more than half of the block's power (`Power make-up`_).
+* The static drop at the macros, where both rails have their worst drop.
+* DRC and LVS inside the macros, which were not checked. The deck and the trace judged
+  the metal around the macro outlines and the LEF pins only.
+
 Pipeline and latency
 --------------------
 
@@ -328,8 +389,8 @@ Edges are counted from the cycle ``n_S`` in which the time counter equals the st
 Edge  Data path                                       Coefficient path
 ====  ==============================================  ====================================
 1     start strobe registered                         start strobe
-2     pattern address and enable at the macro        accumulator preset
-3     pattern or payload word registered             eight phases registered
+2     pattern address and enable at the macro         accumulator preset
+3     pattern or payload word registered              eight phases registered
 4     symbols mapped and selected                     phases broadcast to the slices
 5     symbols broadcast to the slices                 table lookup registered
 6     filter partial sums                             gain product registered
@@ -429,7 +490,8 @@ The synthesis of commit 514dcfd at 6 lanes gave 48,773 cells of 6,633.8 um2, and
 five macros take 2,194.5 um2. At 54% starting utilization the core is 259.20 by
 63.18 um inside a die of 261.36 by 65.34 um, with a 1.08 um margin all round
 (run ``place-margin``). The RTL froze at commit 514dcfd, and the outline is fixed from
-then on; the signed-off layout has this outline (run ``signoff-6ba34af``).
+then on. The sign-off limits hold the die area between 17,077 and 17,078 um2, and the
+signed-off layout has this outline, 17,077.26 um2 (run ``signoff-6ba34af``).
 
 ::
 
@@ -464,5 +526,34 @@ Power grid
 Signals route on M1 to M7. M8 and M9 carry power from the top, and the supply pins are
 M9 straps. Straps on M5 to M7 and the M1 and M2 rails bring the supply to the cells, and
 a macro grid reaches the macros' M4 pins. Static drop is at most 3% of the supply per
-rail at the workload's average power, with 2 mW for each active SRAM. The rotators are
-spread over six slices rather than packed together.
+rail at the workload's average power. The rotators are spread over six slices rather
+than packed together.
+
+Power make-up
+~~~~~~~~~~~~~
+
+The requirements assume 2 mW for each active SRAM macro. The sign-off limits state it as
+a fixed power for each macro, and the sign-off command adds it to each instance on top
+of the power that the macro's Liberty gives for the workload's activity. Each macro is
+therefore counted at about 5.0 mW, two and a half times the assumption. The power at TT
+of the ``workload`` run in run ``signoff-6ba34af`` is made up as follows.
+
+=======================================  ========  =========================================
+Part                                     mW        Origin
+=======================================  ========  =========================================
+macros, internal power from Liberty      14.30     2.86 each, the clock pin's 1.345 pJ at
+                                                   both edges of every 1.0625 GHz cycle
+macros, leakage from Liberty             0.64      128.9 uW each
+macros, switching at their pins          0.01
+macros, added by the limits              10.00     2 mW each
+macros in all                            24.96     about 4.99 each, estimate
+standard cells                           21.04     clock network 5.27, registers 6.77,
+                                                   other logic 9.00
+block                                    46.00
+=======================================  ========  =========================================
+
+The macros are clocked in every cycle, so their Liberty power hardly depends on the
+accesses. The static drop analysis draws the whole 46.0 mW at 0.7 V, with 4.99 mW in
+each macro instance. The drop figures therefore rest on more macro current than the
+requirements assume, and they are estimates for the reasons under
+`SRAM views and estimates`_.

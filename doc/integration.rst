@@ -1,0 +1,277 @@
+Quercus-UTX integration notes
+=============================
+
+``quercus_utx`` is the upstream burst transmitter of the ONU, a flat ASAP7 block with a
+1.0625 GHz core clock, a 125 MHz configuration clock, five fakeram SRAM macros and 6 lanes
+per polarization (3.1875 GBd). The chip takes it from the signed-off database of commit
+6ba34af. Every figure below names the run that gave it, and the figures of run
+``signoff-6ba34af`` will be replaced by those of a later run.
+
+Outline and placement
+---------------------
+
+The die is 261.36 by 65.34 um (17,077.26 um2), a 4:1 rectangle with its long edges north
+and south. The core is 259.20 by 63.18 um, with a 1.08 um margin all round. The outline
+is frozen and is a goal of the sign-off limits.
+
+The block is placed in R0, between two neighbours:
+
+* the upstream FEC along the north edge, which sends payload and grants;
+* the DAC serializer along the south edge, which abuts the block and takes the sample
+  port.
+
+The receive DSP lies at the far end of the row and sends the frequency word to the west
+edge, which also holds the register port, the resets and the test ports. The east edge
+has no pins. The pin order and the budgets below hold for R0 alone.
+
+Pins
+----
+
+The block has 388 signal pins. ``make handoff`` writes each pin's name, direction,
+layer and position to the pin table ``handoff/quercus_utx_pins.csv``, which is the
+reference. The order on each edge is set in the flow's pin order and summarized here.
+
+=====  =====  ======  ============================  =================================================
+Edge   Layer  Pins    Span (um)                     Order
+=====  =====  ======  ============================  =================================================
+north  M5     53      x 98.46 to 137.92             west to east: ``grant_data[0]`` to ``[31]``,
+                                                    ``grant_valid``, ``grant_ready``, ``fec_data[0]``
+                                                    to ``[7]``, ``fec_valid``, ``clk_core``,
+                                                    ``fec_ready``, ``fec_data[8]`` to ``[15]``
+south  M5     193     x 1.60 to 259.79              west to east: for each slice ``k`` from 0 to 5,
+                                                    bits ``8k`` to ``8k+7`` of ``dac_xi``,
+                                                    ``dac_xq``, ``dac_yi`` and ``dac_yq``, with
+                                                    ``dac_burst`` between slices 2 and 3
+west   M4     142     y 64.04 to 1.31               north to south: ``freq_word[23]`` to ``[0]``,
+                                                    ``freq_valid``, ``rst_core_n``, ``clk_cfg``,
+                                                    ``rst_cfg_n``, ``cfg_req``, ``cfg_write``,
+                                                    ``cfg_addr[11]`` to ``[0]``, ``cfg_wdata[31]``
+                                                    to ``[0]``, ``cfg_ack``, ``cfg_err``,
+                                                    ``cfg_rdata[31]`` to ``[0]``, ``test_mode``,
+                                                    ``scan_en``, ``scan_in[0]`` to ``[15]``,
+                                                    ``scan_out[0]`` to ``[15]``
+east   none   0
+=====  =====  ======  ============================  =================================================
+
+The grant pins stand over the western macros and the payload pins over the macro
+channel, so ``clk_core`` enters the middle of the north edge (x = 130.76 um). The DAC
+pins of each slice lie directly south of it, slices 0 to 2 west of the macro cluster
+(x 1.60 to 95.63 um) and slices 3 to 5 east of it (x 165.95 to 259.79 um). Pins on M5 are
+0.024 um wide and 0.5 um deep, pins on M4 0.5 um deep and 0.024 um tall.
+
+Clocks
+------
+
+``clk_core`` is constrained at 941 ps and ``clk_cfg`` at 8 ns. The two are asynchronous,
+and every crossing between them goes through the register port's toggle handshake. There
+are no generated clocks. In shift mode both clocks run at 10 ns. Setup uncertainty is
+28 ps and hold uncertainty 8 ps in every mode.
+
+.. note::
+
+   The insertion delays and skews in this table are to be filled in by the clock-figures
+   run, and the cells stay empty until it has run.
+
+============  ======  ========  =========  ========  =========  ===
+Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Run
+============  ======  ========  =========  ========  =========  ===
+``clk_core``  SS
+``clk_core``  TT
+``clk_core``  FF
+``clk_cfg``   SS
+``clk_cfg``   TT
+``clk_cfg``   FF
+============  ======  ========  =========  ========  =========  ===
+
+The port budgets count from the mean clock arrival at the block's port registers, not
+from the clock pin. The FEC and DAC neighbours must therefore balance their own
+interface registers to that mean arrival at every corner, because any difference between
+the two trees comes out of the budget. The tree holds the 345 port registers of
+``clk_core`` within 20.0 ps of the mean at SS, 16.5 ps at TT and 14.6 ps at FF, against
+a limit of 47.05 ps (run ``signoff-6ba34af``).
+
+Port budgets
+------------
+
+The delays outside the block are constrained as shares of the port's clock period. A
+maximum input delay is the latest arrival of the neighbour's data after the mean clock
+arrival, and a maximum output delay is the time that the neighbour needs before its
+capture edge. Every minimum is 0. Inputs are driven by a BUFx2_ASAP7_75t_R, outputs see
+10 fF, and the DAC port 5 fF because the serializer abuts.
+
+=================  =====================================  ==========  ============  =============
+Interface          Ports                                  Clock       Input (max)   Output (max)
+=================  =====================================  ==========  ============  =============
+payload, grants    ``fec_*``, ``grant_*``                 clk_core    45%, 423 ps   45%, 423 ps
+DAC                ``dac_*``                              clk_core                  35%, 329 ps
+frequency          ``freq_word``, ``freq_valid``          clk_core    55%, 518 ps
+register port      ``cfg_*``                              clk_cfg     40%, 3.2 ns   40%, 3.2 ns
+scan chains 0-14   ``scan_in[14:0]``, ``scan_out[14:0]``  clk_core    40%, 376 ps   40%, 376 ps
+scan chain 15      ``scan_in[15]``, ``scan_out[15]``      clk_cfg     40%, 3.2 ns   40%, 3.2 ns
+scan, shift mode   ``scan_*``                             10 ns       40%, 4.0 ns   40%, 4.0 ns
+=================  =====================================  ==========  ============  =============
+
+The resets carry no budget. Each is bounded to one core period (941 ps) from its port to
+the reset synchronizer, ignoring clock latency, and has no hold check. In shift mode the
+bound is 10 ns. ``test_mode`` and ``scan_en`` are held by case analysis in each mode and
+are not timed.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through
+a two-flop synchronizer. A reset of one domain alone leaves the other running.
+
+=================  ====================================  ============================================
+Reset alone        While asserted                        After release
+=================  ====================================  ============================================
+``rst_core_n``     ``fec_ready`` and ``grant_ready``     The grant queue, armed grant, FIFO, counters,
+                   low, ``freq_valid`` ignored, zero     settings and time synchronization are
+                   codes on the DAC port with            cleared. Grants are dropped until a time
+                   ``dac_burst`` low, core accesses      sync (a grant of length 0) arrives, and the
+                   complete with ``cfg_err``             frequency is 0 until a word arrives. Core
+                                                         accesses complete with ``cfg_err`` until
+                                                         ``LINK`` reads 1. The pattern and ramp
+                                                         memories keep their content.
+``rst_cfg_n``      ``cfg_ack`` low, the core keeps       An access is held until the link is up,
+                   transmitting with its current         then served once. An access in flight at
+                   settings                              the reset is performed once or not at all.
+=================  ====================================  ============================================
+
+The link is up within 12 ``clk_cfg`` cycles after the later of the two resets ends. In
+``test_mode`` the synchronizers are bypassed, so the reset ports drive every register's
+synchronous reset directly and the tester must hold them steady while it shifts.
+
+Test mode and scan
+------------------
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
+location after placement. Chains 0 to 14 hold the core domain and chain 15 the
+configuration domain. The chain lengths are those of the placement report, and the
+final netlist has the same (run ``signoff-6ba34af``).
+
+==============================  ========  =====  ===========================
+Chains                          Clock     Flops  ``scan_out`` against input
+==============================  ========  =====  ===========================
+0, 3, 7, 11                     clk_core  387    inverted
+1, 2, 4, 5, 6, 8, 9, 10, 12-14  clk_core  388    as shifted in
+15                              clk_cfg   92     as shifted in
+==============================  ========  =====  ===========================
+
+Every scan flop is an SDFHx1, which has only an inverted output, so the chain inverts at
+every stage. Consecutive flops of a chain hold the shifted bit in alternating polarity,
+and a chain with an odd number of flops returns its input inverted. The pattern
+generator must take the netlist's own connections, not an assumed polarity. The four
+flops of the two reset synchronizers are not scanned.
+
+For shift, ``test_mode`` and ``scan_en`` are both 1. ``test_mode`` bypasses the reset
+synchronizers, and ``scan_en`` drives the scan enable of every flop and the test enable
+of every clock gate, so the gates stay open while the chains shift. In function both are
+0. The constraints hold two modes only, ``func`` and ``shift``. The scan shift
+simulation passed through all 16 chains of the final netlist (run ``signoff-6ba34af``).
+
+Power grid
+----------
+
+The supply pins are vertical M9 straps over the full height of the core, from
+y = 1.071 um to 64.269 um. Each net has 12 straps, 1.6 um wide on a 21.6 um pitch.
+
+=====  ======  ===========================  ===========================
+Net    Straps  First strap, x (um)          Last strap, x (um)
+=====  ======  ===========================  ===========================
+VSS    12      4.28 to 5.88                 241.88 to 243.48
+VDD    12      7.48 to 9.08                 245.08 to 246.68
+=====  ======  ===========================  ===========================
+
+Below them, horizontal M8 straps of the same width and pitch (VSS at y = 4.28, 25.88
+and 47.48 um, VDD at 7.48, 29.08 and 50.68 um) carry the supply down to the M7, M6 and
+M5 straps and the M1 and M2 rails. The macros take their supply from their M4 rails
+through a grid of their own. Signals use M1 to M7 alone. The chip grid must connect to
+all 24 straps, because the drop analysis fed each net at every strap with an ideal
+supply.
+
+Power and static drop
+---------------------
+
+=====================================  ===========================  ===================
+Figure                                 Value                        Run
+=====================================  ===========================  ===================
+power at TT, ``workload`` run          46.0 mW                      ``signoff-6ba34af``
+macros within it, estimate             24.96 mW                     ``signoff-6ba34af``
+leakage within it                      0.66 mW                      ``signoff-6ba34af``
+SLVT share                             94 of 120,632 instances,     ``signoff-6ba34af``
+                                       0.08% (limit 25%)
+static drop, VDD                       9.83 mV, 1.41%, at           ``signoff-6ba34af``
+                                       ``u_ramp``
+static drop, VSS                       8.56 mV, 1.22%, at           ``signoff-6ba34af``
+                                       ``u_pattern_y``
+worst drop at a standard cell          7.2 mV, 1.02%, either rail   ``signoff-6ba34af``
+=====================================  ===========================  ===================
+
+The limit is 3% of the 0.7 V supply on each rail, 21 mV. The chip grid's own drop down
+to the M9 pins adds to the block's drop, so the limit is shared between the two levels.
+The block uses 1.41% on VDD and 1.22% on VSS (run ``signoff-6ba34af``), which leaves
+the chip 1.59% (11.2 mV) on VDD and 1.78% (12.4 mV) on VSS at the block's worst points.
+
+The power counts each macro at its Liberty power plus the 2 mW that the sign-off limits
+add, 4.99 mW in all, and the drop analysis draws the same power. Both figures rest on
+the fakeram views and are estimates.
+
+SRAM macros
+-----------
+
+The five macros are the kit's fakeram stand-ins:
+
+* two fakeram_256x64 (``u_fifo0``, ``u_fifo1``) and two fakeram7_256x32
+  (``u_pattern_x``, ``u_pattern_y``), 42 um tall and flush with the north core edge;
+* one fakeram7_64x28 (``u_ramp``) in the spine below the macro channel.
+
+Each has one typical Liberty view with flat tables and no layout, and is an empty cell
+in the block's GDS. The chip must replace them with its own SRAM views (Liberty at every
+corner, LEF, GDS and simulation model) and then run timing, DRC and LVS again. Power and
+the static drop must be computed again with the real macro power. The constraints derate
+the macros by 10% in place of slow and fast views, and that derate can go once real
+views are in. A chip SRAM with another size or pin edge needs the floorplan and routing
+of the block to be run again. What the kit's views hold is listed in the specification,
+section SRAM views and estimates.
+
+Checks that were not run
+------------------------
+
+==========================================  ================================================
+Check                                       Reason
+==========================================  ================================================
+antenna                                     The kit's technology LEF has no antenna rules
+                                            and the kit no diode cell, so the sign-off
+                                            command marks it not applicable.
+DRC and LVS inside the macros               The macros have no layout. Both checks took
+                                            them as their LEF pins.
+LVS device extraction                       The kit has no LVS deck. The GDS's metal and
+                                            vias were traced to the cells' pins.
+DRC deck outside the sampled windows        The sign-off deck ran on 38 of the die's 189
+                                            windows (run ``signoff-6ba34af``). The
+                                            router's rule check covered the whole die.
+DRC rules that stock blocks break           19,793 markers in 17 such rules were not
+                                            judged, as the sign-off allows for ASAP7 (run
+                                            ``signoff-6ba34af``).
+SRAM timing at SS and FF                    The macros have a typical view alone.
+equivalence in test mode                    Compared with ``scan_en`` and ``test_mode`` at 0
+                                            alone. The scan shift simulation covers the
+                                            chains.
+glitch power                                The activity came from a simulation without
+                                            cell delays.
+==========================================  ================================================
+
+Hand-off views
+--------------
+
+``make handoff`` builds the following views from the signed-off database:
+
+* GDS of the block;
+* LEF abstract;
+* Liberty at SS, TT and FF, each corner written in a session of its own, without the
+  driving cell on the clock ports;
+* the final netlist, with and without physical cells;
+* SPEF;
+* SDC of the ``func`` and ``shift`` modes;
+* the pin table ``handoff/quercus_utx_pins.csv``.
