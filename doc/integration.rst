@@ -28,8 +28,8 @@ Pins
 ----
 
 The block has 388 signal pins. ``make handoff`` writes each pin's name, direction,
-layer and position to the pin table ``handoff/quercus_utx_pins.csv``, which is the
-reference. The order on each edge is set in the flow's pin order and summarized here.
+layer and position to the pin table ``quercus_utx_pins.csv`` in the hand-off folder,
+which is the reference. The order on each edge is set in the flow's pin order and summarized here.
 
 =====  =====  ======  ============================  =================================================
 Edge   Layer  Pins    Span (um)                     Order
@@ -274,4 +274,4 @@ Hand-off views
 * the final netlist, with and without physical cells;
 * SPEF;
 * SDC of the ``func`` and ``shift`` modes;
-* the pin table ``handoff/quercus_utx_pins.csv``.
+* the pin table ``quercus_utx_pins.csv``.
