@@ -11,7 +11,7 @@ voltage file does not cover exactly the instances of that database.
 .. image:: ir-drop-6ba34af.png
    :width: 100%
 
-The map shows the larger drop of the cells in each 1 um bin, the five macros filled with
+The map shows the largest drop of any node in each 1 um bin, the five macros filled with
 the drop at their own node, the unit regions as black outlines, and the named rotator and
 coefficient registers as dots. The worst node of each rail is starred.
 
