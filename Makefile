@@ -46,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan scan global place check-place check-floorplan check-floorplan-selftest \
+.PHONY: synth floorplan scan global place check-place check-place-db check-floorplan check-floorplan-selftest \
 	check-place-selftest ci-place signoff-early flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -86,48 +86,75 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/place.tcl,3_place)
 
 # CHECKS
+# Each check and selftest case is a target of its own, so make -j runs them side by side. The
+# two SDC modes are checked in separate sessions, because OpenSTA cannot drop one mode's
+# constraints before the other's are read.
 MODES = func shift
 SELFTEST = $(FLOW_BUILD)/selftest
+SDC_CHECKS = $(addprefix check-sdc-,$(MODES))
 
-check-place: $(FLOW_BUILD)/3_place.odb
-	@for mode in $(MODES); do CHECK_MODE=$$mode $(OPENROAD_RUN) flow/check_sdc.tcl || exit 1; done
+.PHONY: $(SDC_CHECKS)
+
+check-place: check-place-db $(SDC_CHECKS)
+
+check-place-db: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) flow/check_place.tcl
+
+$(SDC_CHECKS): check-sdc-%: $(FLOW_BUILD)/3_place.odb
+	CHECK_MODE=$* $(OPENROAD_RUN) flow/check_sdc.tcl
 
 check-floorplan: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD_RUN) flow/check_floorplan.tcl
 
+# SELFTESTS
 # Each check must fail on a damaged copy of its input: a database, the settings or an SDC. A case
-# names the check and the damage.
+# is named by its damage.
+PLACE_DAMAGES = macro_overlap supply_open
+SDC_DAMAGES = sdc_unmatched sdc_unconstrained
+FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings
+
 define selftest
 	@mkdir -p $(SELFTEST)
-	@for case in $(1); do \
-		check=$${case%%:*}; damage=$${case#*:}; \
-		DAMAGE=$$damage $(OPENROAD_RUN) flow/damage.tcl > $(SELFTEST)/$$damage.damage.log 2>&1 \
-			|| { tail -5 $(SELFTEST)/$$damage.damage.log; echo "$$damage: the damaged copy was not made"; exit 1; }; \
-		case $$damage in \
-			settings) copy="CHECK_SETTINGS=$(SELFTEST)/settings.tcl" ;; \
-			sdc_*) copy="CHECK_SDC=$(SELFTEST)/$$damage.sdc CHECK_MODE=func" ;; \
-			*) copy="CHECK_PLACED_DB=$(SELFTEST)/$$damage.odb CHECK_MODE=func" ;; \
-		esac; \
-		env $$copy $(OPENROAD_RUN) flow/check_$$check.tcl > $(SELFTEST)/$$damage.log 2>&1; \
-		status=$$?; \
-		grep '^FAIL' $(SELFTEST)/$$damage.log | sed "s/^/$$damage: /"; \
-		if [ $$status -eq 0 ]; then echo "$$damage: check_$$check passed a damaged input"; exit 1; fi; \
-		grep -q '^FAIL' $(SELFTEST)/$$damage.log || { echo "$$damage: check_$$check stopped without a finding"; exit 1; }; \
-	done
-	@echo "every damaged input failed its check"
+	@DAMAGE=$* $(OPENROAD_RUN) flow/damage.tcl > $(SELFTEST)/$*.damage.log 2>&1 \
+		|| { tail -5 $(SELFTEST)/$*.damage.log; echo "$*: the damaged copy was not made"; exit 1; }
+	@case $* in \
+		settings) copy="CHECK_SETTINGS=$(SELFTEST)/settings.tcl" ;; \
+		sdc_*) copy="CHECK_SDC=$(SELFTEST)/$*.sdc CHECK_MODE=func" ;; \
+		*) copy="CHECK_PLACED_DB=$(SELFTEST)/$*.odb CHECK_MODE=func" ;; \
+	esac; \
+	env $$copy $(OPENROAD_RUN) flow/check_$(1).tcl > $(SELFTEST)/$*.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL' $(SELFTEST)/$*.log | sed "s/^/$*: /"; \
+	if [ $$status -eq 0 ]; then echo "$*: check_$(1) passed a damaged input"; exit 1; fi; \
+	grep -q '^FAIL' $(SELFTEST)/$*.log || { echo "$*: check_$(1) stopped without a finding"; exit 1; }
 endef
 
-check-floorplan-selftest: $(FLOW_BUILD)/3_place.odb
-	$(call selftest,floorplan:macro_flip floorplan:pin_side floorplan:channel floorplan:chain_end floorplan:settings)
+PLACE_CASES = $(addprefix selftest-,$(PLACE_DAMAGES))
+SDC_CASES = $(addprefix selftest-,$(SDC_DAMAGES))
+FLOORPLAN_CASES = $(addprefix selftest-,$(FLOORPLAN_DAMAGES))
 
-check-place-selftest: $(FLOW_BUILD)/3_place.odb
-	$(call selftest,place:macro_overlap place:supply_open sdc:sdc_unmatched sdc:sdc_unconstrained)
+.PHONY: $(PLACE_CASES) $(SDC_CASES) $(FLOORPLAN_CASES)
+
+$(PLACE_CASES): selftest-%: $(FLOW_BUILD)/3_place.odb
+	$(call selftest,place)
+
+$(SDC_CASES): selftest-%: $(FLOW_BUILD)/3_place.odb
+	$(call selftest,sdc)
+
+$(FLOORPLAN_CASES): selftest-%: $(FLOW_BUILD)/3_place.odb
+	$(call selftest,floorplan)
+
+check-floorplan-selftest: $(FLOORPLAN_CASES)
+	@echo "every damaged input failed its check"
+
+check-place-selftest: $(PLACE_CASES) $(SDC_CASES)
+	@echo "every damaged input failed its check"
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early
 
-ci-place: check-place check-floorplan check-floorplan-selftest check-place-selftest signoff-early
+# The longest parts are listed first, so that make -j starts them first.
+ci-place: signoff-early check-place check-place-selftest check-floorplan check-floorplan-selftest
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
