@@ -191,12 +191,15 @@ check-final-selftest: $(FLOW_BUILD)/6_final.odb
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run in both modes and the project's own checks. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# writes the run's figures to runs/signoff.csv. The pin table is built first, because the
+# sign-off run compares it with the committed one.
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_BUILD)/6_final.gds
+SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
+	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture
+signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	for target in scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest; do \
+	for target in $(SIGNOFF_CHECKS); do \
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status

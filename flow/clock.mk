@@ -31,8 +31,8 @@ clock-figures:
 		echo "Clock insertion delay and skew of $(DESIGN), written by make clock-figures (flow/clock_figures.tcl)"; \
 		echo "from $(FLOW_BUILD)/6_final.odb and $(FLOW_BUILD)/6_final.spef with the functional constraints."; \
 		echo; \
-		echo "Each figure is the late arrival of the rising edge at a sink, in ps from the clock port, with"; \
-		echo "the constraints' late derate of 1.05 and no driving cell on the clock ports. Registers are the"; \
+		echo "Each figure is the late arrival of the rising edge at a sink, in ps from the clock port, without"; \
+		echo "the constraints' derates and with no driving cell on the clock ports. Registers are the"; \
 		echo "flop clock pins and macros the SRAM clock pins (clk). Skew is the latest arrival less the"; \
 		echo "earliest among the sinks of one kind. The SRAM Liberty is typical at every corner, so the"; \
 		echo "macro figures are estimates."; \

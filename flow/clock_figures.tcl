@@ -53,6 +53,10 @@ close $channel
 set ::clock_tree_built 1
 step "constraints $copy" {read_sdc $copy}
 
+# The views' clock-tree arcs carry no on-chip variation, and the chip applies its own, so the
+# figures are taken without the constraints' derates.
+step "derates removed" {unset_timing_derate}
+
 # PARASITICS
 step "parasitics $parasitics" {read_spef $parasitics}
 # The dummy loads of the tree and a few tie cells drive no load and have no wire to extract,

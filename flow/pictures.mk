@@ -1,11 +1,11 @@
 # PICTURES
-# Both pictures print PICTURE_RUN as the run they show, so it must name the run that made the
-# database and the sign-off folder when either is newer than the committed pictures.
+# Both pictures print PICTURE_RUN as the run they show. It defaults to the sign-off run of the
+# checked-out commit, and must name another run when the database or sign-off folder comes from one.
 
 PICTURES = build/pictures
 PICTURE_DB ?= $(FLOW_BUILD)/6_final.odb
 IR_SIGNOFF ?= build/signoff/$(DESIGN)
-PICTURE_RUN ?= signoff-6ba34af
+PICTURE_RUN ?= signoff-$(shell git rev-parse --short=7 HEAD)
 PICTURE_PYTHON = $(PICTURES)/venv/bin/python
 PICTURE_PACKAGES = matplotlib==3.10.8 numpy==2.4.6
 
