@@ -188,11 +188,18 @@ check-final-selftest: $(FLOW_BUILD)/6_final.odb
 		|| { echo "check-final failed, but not on the damage"; exit 1; }
 	@echo "check-final failed on the damaged database and settings, as it must"
 
+include flow/backend.mk
+include tests/checks.mk
+include tb/assert.mk
+include flow/clock.mk
+include flow/handoff.mk
+include flow/pictures.mk
+
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run in both modes and the project's own checks. Every part
 # runs even when an earlier one fails, and the target fails if any did. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv. The pin table is built first, because the
-# sign-off run compares it with the committed one.
+# sign-off run compares it with the committed one, so this rule follows the included files.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
 	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture
@@ -203,10 +210,3 @@ signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
-
-include flow/backend.mk
-include tests/checks.mk
-include tb/assert.mk
-include flow/clock.mk
-include flow/handoff.mk
-include flow/pictures.mk
