@@ -186,3 +186,53 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        that the limits add. The drop analysis draws the full 46.0 mW, with 4.99 mW in
        each macro.
      - instance power table and drop-analysis inputs of run ``signoff-6ba34af``
+   * - L-7
+     - The flow reported clock arrivals with the clock port's driving cell and the OCV
+       derates in them, and for the pooled sinks alone, so chip integration had no
+       insertion delay or skew that matches the block's timing views.
+     - medium
+     - ``make clock-figures`` times the final database with its SPEF, one corner a
+       session, without the driving cell on the clock ports and without derates, and
+       reports registers and SRAM clock pins apart. It fails on a clock that is not
+       defined or reaches no sink. The TT maximum equals the view's
+       ``max_clock_tree_path`` (230.4 ps).
+     - ``clock-figures`` and ``clock-figures-selftest`` in run ``signoff-7a203b4``
+   * - L-8
+     - The ECO stage's hold repair had never acted on a routed database.
+     - medium
+     - The stage ran once on a copy of the routed database at a 17 um reach. It moved
+       27 registers, added three hold buffers and routed clean, and sign-off timing and
+       routing passed. The run also showed that the stage checks a leaf's fanout before
+       any move, so 12 registers went to one leaf (6 to 18 sinks, clock-pin slew
+       38.5 ps at TT against 60). No buffered path had been failing, so recovery of a
+       real hold miss is still not shown.
+     - run ``eco-exercise``
+   * - L-9
+     - CI took about 21 minutes against the 20 aimed at, with every step in turn.
+     - low
+     - The flow through placement runs in its own make, started first, and the tests
+       and assertion runs go beside it. Each check and selftest case on the placed
+       database is a target of its own and they run three at a time. No synthesis or
+       simulation was found to run twice, and no check was dropped.
+     - two timed CI sequences in clean clones (1,281 s before, 964 s after); ``.ci/run``
+       at the landing commit
+   * - L-10
+     - The chip had no pin table from the routed block, so the delivered pin order could
+       differ from the layout without any check failing.
+     - medium
+     - ``make pin-table`` writes every port's edge, layer, centre and size from the final
+       database and fails unless the order equals the committed pin order. The committed
+       table is compared with the built one by the sign-off run. ``make signoff``
+       builds the table before that run, once its rule followed the included files (the
+       first try expanded the prerequisite empty and the check found no table).
+     - ``rebuilt`` and ``pin-table-selftest`` in run ``signoff-7a203b4``
+   * - L-11
+     - The drop figure gave one worst point per rail and did not say whether the slices'
+       datapath or the macros set it.
+     - low
+     - ``make ir-map`` draws the drop of both rails from the sign-off run's node
+       voltages with the units and macros marked. The worst drop on both rails is at the
+       macros, which draw their whole power at one node each, and the slices average
+       0.23% to 0.35%.
+     - ``ir-map`` and ``ir-map-selftest`` in run ``signoff-7a203b4``; record
+       ``ir-drop-7a203b4``

@@ -3,9 +3,9 @@ Quercus-UTX integration notes
 
 ``quercus_utx`` is the upstream burst transmitter of the ONU, a flat ASAP7 block with a
 1.0625 GHz core clock, a 125 MHz configuration clock, five fakeram SRAM macros and 6 lanes
-per polarization (3.1875 GBd). The chip takes it from the signed-off database of commit
-6ba34af. Every figure below names the run that gave it, and the figures of run
-``signoff-6ba34af`` will be replaced by those of a later run.
+per polarization (3.1875 GBd). The chip takes it from release 1.0 (commit 7a203b4),
+whose views ``make handoff`` builds from the signed-off database. Every figure below
+names the run that gave it.
 
 Outline and placement
 ---------------------
@@ -27,9 +27,12 @@ has no pins. The pin order and the budgets below hold for R0 alone.
 Pins
 ----
 
-The block has 388 signal pins. ``make handoff`` writes each pin's name, direction,
-layer and position to the pin table ``quercus_utx_pins.csv`` in the hand-off folder,
-which is the reference. The order on each edge is set in the flow's pin order and summarized here.
+The block has 388 signal pins. The pin table ``quercus_utx_pins.csv`` gives each port's
+edge, layer, centre and size, as ``make pin-table`` writes them from the final database,
+and is the reference. It is committed as ``handoff/quercus_utx_pins.csv``, and the
+sign-off run compares that copy with the one built from the routed block (run
+``signoff-7a203b4``). The order on each edge is the flow's committed pin order, which the
+table script and check-final both hold the layout to. It is summarized here.
 
 =====  =====  ======  ============================  =================================================
 Edge   Layer  Pins    Span (um)                     Order
@@ -55,8 +58,9 @@ east   none   0
 
 The grant pins stand over the western macros and the payload pins over the macro
 channel, so ``clk_core`` enters the middle of the north edge (x = 130.76 um). The DAC
-pins of each slice lie directly south of it, slices 0 to 2 west of the macro cluster
-(x 1.60 to 95.63 um) and slices 3 to 5 east of it (x 165.95 to 259.79 um). Pins on M5 are
+pins of slices 0 to 2 lie west of the macro cluster (x 1.60 to 95.63 um) and those of
+slices 3 to 5 east of it (x 165.95 to 259.79 um). Placement did not keep every slice
+above its own pins, which changes no budget, since the port timing is met as placed. Pins on M5 are
 0.024 um wide and 0.5 um deep, pins on M4 0.5 um deep and 0.024 um tall.
 
 Clocks
@@ -67,28 +71,34 @@ and every crossing between them goes through the register port's toggle handshak
 are no generated clocks. In shift mode both clocks run at 10 ns. Setup uncertainty is
 28 ps and hold uncertainty 8 ps in every mode.
 
-.. note::
+The table gives the insertion delay and skew that ``make clock-figures`` measured on the
+final database with its SPEF, one corner a session (run ``signoff-7a203b4``). Each
+figure is the arrival of the rising edge at the sinks, in ps from the clock port, without
+OCV derates and with no driving cell on the clock port, as in the block's timing views,
+whose ``max_clock_tree_path`` at TT is the 230.4 ps below. Skew is the latest arrival
+less the earliest. The five SRAM clock pins are given apart, and their figures are
+estimates.
 
-   The insertion delays and skews in this table are to be filled in by the clock-figures
-   run, and the cells stay empty until it has run.
-
-============  ======  ========  =========  ========  =========  ===
-Clock         Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Run
-============  ======  ========  =========  ========  =========  ===
-``clk_core``  SS
-``clk_core``  TT
-``clk_core``  FF
-``clk_cfg``   SS
-``clk_cfg``   TT
-``clk_cfg``   FF
-============  ======  ========  =========  ========  =========  ===
+============  ======  =========  =====  ========  =========  ========  =========
+Clock         Corner  Sinks      Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+============  ======  =========  =====  ========  =========  ========  =========
+``clk_core``  SS      registers  5,818  255.0     278.2      309.9     54.9
+``clk_core``  SS      macros     5      279.5     284.2      292.8     13.3
+``clk_core``  TT      registers  5,818  189.8     208.8      230.4     40.7
+``clk_core``  TT      macros     5      210.5     216.0      226.1     15.5
+``clk_core``  FF      registers  5,818  152.2     168.9      185.2     33.0
+``clk_core``  FF      macros     5      171.3     177.4      188.3     17.0
+``clk_cfg``   SS      registers  94     64.8      68.1       70.3      5.5
+``clk_cfg``   TT      registers  94     48.8      52.4       54.5      5.7
+``clk_cfg``   FF      registers  94     39.8      43.7       45.8      6.1
+============  ======  =========  =====  ========  =========  ========  =========
 
 The port budgets count from the mean clock arrival at the block's port registers, not
 from the clock pin. The FEC and DAC neighbours must therefore balance their own
 interface registers to that mean arrival at every corner, because any difference between
 the two trees comes out of the budget. The tree holds the 345 port registers of
 ``clk_core`` within 20.0 ps of the mean at SS, 16.5 ps at TT and 14.6 ps at FF, against
-a limit of 47.05 ps (run ``signoff-6ba34af``).
+a limit of 47.05 ps (run ``signoff-7a203b4``).
 
 Port budgets
 ------------
@@ -148,7 +158,7 @@ Test mode and scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
 location after placement. Chains 0 to 14 hold the core domain and chain 15 the
 configuration domain. The chain lengths are those of the placement report, and the
-final netlist has the same (run ``signoff-6ba34af``).
+final netlist has the same (run ``signoff-7a203b4``).
 
 ==============================  ========  =====  ===========================
 Chains                          Clock     Flops  ``scan_out`` against input
@@ -168,7 +178,7 @@ For shift, ``test_mode`` and ``scan_en`` are both 1. ``test_mode`` bypasses the 
 synchronizers, and ``scan_en`` drives the scan enable of every flop and the test enable
 of every clock gate, so the gates stay open while the chains shift. In function both are
 0. The constraints hold two modes only, ``func`` and ``shift``. The scan shift
-simulation passed through all 16 chains of the final netlist (run ``signoff-6ba34af``).
+simulation passed through all 16 chains of the final netlist (run ``signoff-7a203b4``).
 
 Power grid
 ----------
@@ -196,21 +206,21 @@ Power and static drop
 =====================================  ===========================  ===================
 Figure                                 Value                        Run
 =====================================  ===========================  ===================
-power at TT, ``workload`` run          46.0 mW                      ``signoff-6ba34af``
-macros within it, estimate             24.96 mW                     ``signoff-6ba34af``
-leakage within it                      0.66 mW                      ``signoff-6ba34af``
-SLVT share                             94 of 120,632 instances,     ``signoff-6ba34af``
+power at TT, ``workload`` run          46.0 mW                      ``signoff-7a203b4``
+macros within it, estimate             24.96 mW                     ``signoff-7a203b4``
+leakage within it                      0.66 mW                      ``signoff-7a203b4``
+SLVT share                             94 of 120,632 instances,     ``signoff-7a203b4``
                                        0.08% (limit 25%)
-static drop, VDD                       9.83 mV, 1.41%, at           ``signoff-6ba34af``
+static drop, VDD                       9.83 mV, 1.41%, at           ``signoff-7a203b4``
                                        ``u_ramp``
-static drop, VSS                       8.56 mV, 1.22%, at           ``signoff-6ba34af``
+static drop, VSS                       8.56 mV, 1.22%, at           ``signoff-7a203b4``
                                        ``u_pattern_y``
-worst drop at a standard cell          7.2 mV, 1.02%, either rail   ``signoff-6ba34af``
+worst drop at a standard cell          7.2 mV, 1.02%, either rail   ``signoff-7a203b4``
 =====================================  ===========================  ===================
 
 The limit is 3% of the 0.7 V supply on each rail, 21 mV. The chip grid's own drop down
 to the M9 pins adds to the block's drop, so the limit is shared between the two levels.
-The block uses 1.41% on VDD and 1.22% on VSS (run ``signoff-6ba34af``), which leaves
+The block uses 1.41% on VDD and 1.22% on VSS (run ``signoff-7a203b4``), which leaves
 the chip 1.59% (11.2 mV) on VDD and 1.78% (12.4 mV) on VSS at the block's worst points.
 
 The power counts each macro at its Liberty power plus the 2 mW that the sign-off limits
@@ -249,11 +259,11 @@ DRC and LVS inside the macros               The macros have no layout. Both chec
 LVS device extraction                       The kit has no LVS deck. The GDS's metal and
                                             vias were traced to the cells' pins.
 DRC deck outside the sampled windows        The sign-off deck ran on 38 of the die's 189
-                                            windows (run ``signoff-6ba34af``). The
+                                            windows (run ``signoff-7a203b4``). The
                                             router's rule check covered the whole die.
 DRC rules that stock blocks break           19,793 markers in 17 such rules were not
                                             judged, as the sign-off allows for ASAP7 (run
-                                            ``signoff-6ba34af``).
+                                            ``signoff-7a203b4``).
 SRAM timing at SS and FF                    The macros have a typical view alone.
 equivalence in test mode                    Compared with ``scan_en`` and ``test_mode`` at 0
                                             alone. The scan shift simulation covers the
@@ -275,3 +285,8 @@ Hand-off views
 * SPEF;
 * SDC of the ``func`` and ``shift`` modes;
 * the pin table ``quercus_utx_pins.csv``.
+
+The views are written into ``build/handoff`` and are not committed, the pin table aside.
+The SDC files are read on the final database with its parasitics and written back as
+plain SDC, so they name the reference register of each port budget that the layout
+gave.

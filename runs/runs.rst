@@ -138,3 +138,34 @@ stage does not give.
      - 0 (deck)
      - 7,477.2
      - :doc:`signoff-6ba34af`
+   * - eco-exercise
+     - a4b68c1, ECO of the routed database of 6ba34af at ``ECO_LEAF_REACH=17``
+     - ECO to GDS; sign-off timing and routing only
+     - +31.0
+     - 0
+     - +10.5 (FF)
+     - -
+     - 0 (router)
+     - 7,477.4
+     - :doc:`eco-exercise`
+   * - signoff-7a203b4
+     - 7a203b4, flow built from an empty build folder in a clean checkout of 3e24c57
+     - make signoff, SIGNOFF PASS with the outline goal
+     - +30.9
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (deck)
+     - 7,477.2
+     - :doc:`signoff-7a203b4`
+   * - ir-drop-7a203b4
+     - 7a203b4
+     - static drop map of the sign-off run; VDD 1.41% at ``u_ramp``, VSS 1.22% at
+       ``u_pattern_y``, slices 0.23 to 0.35% on average
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`ir-drop-7a203b4`

@@ -1,14 +1,17 @@
-IR drop map of run signoff-6ba34af
+IR drop map of run signoff-7a203b4
 ==================================
 
-``make ir-map`` read the node voltages that the sign-off run ``signoff-6ba34af`` wrote
+``make ir-map``, run by ``make signoff`` in the clean checkout, read the node voltages
+that the sign-off run ``signoff-7a203b4`` wrote
 (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` under ``build/signoff/quercus_utx``, one
 node for each of the 120,637 instances) and the run's power of each instance
 (``power/instances.tsv``). The units come from the final database of the same run
 (``6_final.odb``, with the checksum that the run's report lists). The script stops if a
-voltage file does not cover exactly the instances of that database.
+voltage file does not cover exactly the instances of that database. The map was first
+drawn from the files of run ``signoff-6ba34af``, and every figure below is the same in
+both runs, since the clean checkout rebuilt the same database.
 
-.. image:: ir-drop-6ba34af.png
+.. image:: ir-drop-7a203b4.png
    :width: 100%
 
 The map shows the largest drop of any node in each 1 um bin, the five macros filled with
