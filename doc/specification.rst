@@ -491,7 +491,7 @@ five macros take 2,194.5 um2. At 54% starting utilization the core is 259.20 by
 63.18 um inside a die of 261.36 by 65.34 um, with a 1.08 um margin all round
 (run ``place-margin``). The RTL froze at commit 514dcfd, and the outline is fixed from
 then on. The sign-off limits hold the die area between 17,077 and 17,078 um2, and the
-signed-off layout has this outline, 17,077.26 um2 (run ``signoff-6ba34af``).
+signed-off layout has this outline, 17,077.26 um2 (run ``signoff-7a203b4``, the first with the goal in the limits).
 
 ::
 
@@ -516,7 +516,10 @@ signed-off layout has this outline, 17,077.26 um2 (run ``signoff-6ba34af``).
   so that no register feeds the filters of several slices. ``u_ramp`` stands unrotated in the spine below the channel.
 * Slices 0 to 2 lie west of the cluster and 3 to 5 east, each about 32 um wide and the
   full height, with its DAC pins directly south. The flow takes the slice count from
-  the width of the DAC port.
+  the width of the DAC port. Placement has no fences for the slices, and the signed-off
+  layout does not keep each one in its column: slices 0, 1, 2 and 4 each lie in two
+  patches, part of slice 1 under the macro cluster and part of slice 2 east of it
+  (unit picture of run ``signoff-7a203b4``). Every timing limit is met as placed.
 * The configuration domain, its synchronizers and the frequency input flops sit at the
   west end beside their pins.
 

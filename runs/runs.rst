@@ -169,3 +169,13 @@ stage does not give.
      - -
      - -
      - :doc:`ir-drop-7a203b4`
+   * - release-1.0
+     - 7a203b4
+     - ``signoff run --release`` after ``make handoff``, SIGNOFF PASS
+     - +30.9
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (deck)
+     - 7,477.2
+     - :doc:`release-1.0`
