@@ -5,8 +5,10 @@ SHELL := /bin/bash
 
 DESIGN ?= quercus_utx
 FLOW_BUILD ?= build/$(DESIGN)
-RTL_FILES ?= $(shell if [ -f design.json ]; then python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
-export DESIGN FLOW_BUILD RTL_FILES
+# The release is the root level; every other level has its design JSON under designs/.
+DESIGN_JSON ?= $(if $(filter quercus_utx,$(DESIGN)),design.json,designs/$(DESIGN).json)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export DESIGN DESIGN_JSON FLOW_BUILD RTL_FILES
 export QT_QPA_PLATFORM ?= offscreen
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -47,7 +49,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan global place check-place check-place-db check-floorplan check-floorplan-selftest \
-	check-place-selftest ci-place signoff-early flow-clean FORCE
+	check-place-selftest ci-place signoff-early signoff-early-synth flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -151,7 +153,11 @@ check-place-selftest: $(PLACE_CASES) $(SDC_CASES)
 	@echo "every damaged input failed its check"
 
 signoff-early: $(FLOW_BUILD)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/3_place.odb --out build/signoff_early/$(DESIGN)
+
+# A level that CI does not place is judged on its synthesized netlist.
+signoff-early-synth: $(FLOW_BUILD)/1_synth.v
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/1_synth.v --out build/signoff_early_synth/$(DESIGN)
 
 # The longest parts are listed first, so that make -j starts them first.
 ci-place: signoff-early check-place check-place-selftest check-floorplan check-floorplan-selftest
@@ -167,7 +173,7 @@ FORCE:
 .PHONY: test
 test:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff_test
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff_test/$(DESIGN)
 
 # FINAL CHECKS
 # SLVT share and pin order on the final database, and the floorplan and scan targets again.

@@ -5,16 +5,18 @@ ASSERT_RTL ?= $(RTL_FILES)
 ASSERT_TIMEOUT ?= 600
 VERILATOR ?= verilator
 
-BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["timescale"])')
-BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_TIMESCALE = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["timescale"])')
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json, shlex; defines = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}); \
+	print(" ".join(shlex.quote("-D%s=%s" % item) for item in defines.items()))')
+BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 BENCH_MACROS = $(shell python3 -c 'import tomllib; config = tomllib.load(open("signoff/$(DESIGN).toml", "rb")); \
 	print(" ".join(model for macro in config["macro"] for model in macro["model"]))')
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-VERILATOR_FLAGS = --binary --timing --assert -j 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) \
+VERILATOR_FLAGS = --binary --timing --assert -j 4 --timescale $(BENCH_TIMESCALE) --top-module $(BENCH_TOP) $(BENCH_DEFINES) \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN
 
 .PHONY: assert-sim assert-sim-selftest

@@ -1,0 +1,66 @@
+// Quercus-UTX at eight lanes, on the 256-bit DAC port.
+module quercus_utx_l8 (
+  input  logic               clk_core,
+  input  logic               rst_core_n,
+  input  logic [15:0]        fec_data,
+  input  logic               fec_valid,
+  output logic               fec_ready,
+  input  logic [31:0]        grant_data,
+  input  logic               grant_valid,
+  output logic               grant_ready,
+  input  logic [23:0]        freq_word,
+  input  logic               freq_valid,
+  output logic [63:0]        dac_xi,
+  output logic [63:0]        dac_xq,
+  output logic [63:0]        dac_yi,
+  output logic [63:0]        dac_yq,
+  output logic               dac_burst,
+  input  logic               clk_cfg,
+  input  logic               rst_cfg_n,
+  input  logic               cfg_req,
+  input  logic               cfg_write,
+  input  logic [11:0]        cfg_addr,
+  input  logic [31:0]        cfg_wdata,
+  output logic [31:0]        cfg_rdata,
+  output logic               cfg_ack,
+  output logic               cfg_err,
+  input  logic               test_mode,
+  input  logic               scan_en,
+  input  logic [15:0]        scan_in,
+  output logic [15:0]        scan_out
+);
+
+  quercus_utx #(
+    .LANES (8)
+  ) u_utx (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .fec_data    (fec_data),
+    .fec_valid   (fec_valid),
+    .fec_ready   (fec_ready),
+    .grant_data  (grant_data),
+    .grant_valid (grant_valid),
+    .grant_ready (grant_ready),
+    .freq_word   (freq_word),
+    .freq_valid  (freq_valid),
+    .dac_xi      (dac_xi),
+    .dac_xq      (dac_xq),
+    .dac_yi      (dac_yi),
+    .dac_yq      (dac_yq),
+    .dac_burst   (dac_burst),
+    .clk_cfg     (clk_cfg),
+    .rst_cfg_n   (rst_cfg_n),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_rdata   (cfg_rdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_err     (cfg_err),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+endmodule
