@@ -9,6 +9,13 @@ FLOW_BUILD ?= build/$(DESIGN)
 DESIGN_JSON ?= $(if $(filter quercus_utx,$(DESIGN)),design.json,designs/$(DESIGN).json)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export DESIGN DESIGN_JSON FLOW_BUILD RTL_FILES
+
+# A derivative level sources the stage scripts and reads the constraints of the level that it
+# derives from, so those files are among its stage inputs.
+BASE_LEVEL ?= $(if $(filter quercus_utx_l8,$(DESIGN)),quercus_utx,$(DESIGN))
+BASE_FLOW = $(filter-out flow/$(DESIGN),flow/$(BASE_LEVEL))
+FUNC_SDC ?= flow/constraints/$(BASE_LEVEL)_func.sdc
+
 export QT_QPA_PLATFORM ?= offscreen
 export FLOW_HOME ?= /opt/orfs/flow
 
@@ -17,16 +24,17 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads 4 -exit
 FLOW_TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 
-FLOW_COMMON = flow/lib/kit.tcl flow/$(DESIGN)/setup.tcl
+FLOW_COMMON = flow/lib/kit.tcl flow/$(DESIGN)/setup.tcl $(BASE_FLOW:%=%/setup.tcl)
 OPENROAD_COMMON = $(FLOW_COMMON) flow/lib/open.tcl
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_COMMON) flow/lib/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(OPENROAD_COMMON) flow/lib/floorplan.tcl \
-	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl flow/lib/pins.tcl
+	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl flow/lib/pins.tcl \
+	$(foreach script,floorplan pin_order pdn,$(BASE_FLOW:%=%/$(script).tcl))
 SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) flow/lib/scan.tcl
 GLOBAL_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) \
-	flow/lib/global_place.tcl flow/lib/stitch.tcl flow/constraints/$(DESIGN)_func.sdc
+	flow/lib/global_place.tcl flow/lib/stitch.tcl $(FUNC_SDC)
 PLACE_INPUTS = $(FLOW_BUILD)/3_global.odb $(OPENROAD_COMMON) flow/lib/place.tcl flow/lib/path_groups.tcl \
-	flow/constraints/$(DESIGN)_func.sdc
+	$(FUNC_SDC)
 
 # A stage runs again when the content of its inputs or the tool versions change, never for a date
 # alone: its stamp holds their checksums and is rewritten only when they differ.
@@ -49,7 +57,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan global place check-place check-place-db check-floorplan check-floorplan-selftest \
-	check-place-selftest ci-place signoff-early signoff-early-synth flow-clean FORCE
+	check-place-selftest ci-place signoff-early signoff-early-synth signoff-size flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -158,6 +166,9 @@ signoff-early: $(FLOW_BUILD)/3_place.odb
 # A level that CI does not place is judged on its synthesized netlist.
 signoff-early-synth: $(FLOW_BUILD)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_BUILD)/1_synth.v --out build/signoff_early_synth/$(DESIGN)
+
+signoff-size: $(FLOW_BUILD)/1_synth.v
+	signoff run signoff/$(DESIGN).toml --only size --out build/signoff_size/$(DESIGN)
 
 # The longest parts are listed first, so that make -j starts them first.
 ci-place: signoff-early check-place check-place-selftest check-floorplan check-floorplan-selftest

@@ -92,7 +92,7 @@ switch $damage {
         # The configuration chain rewired to end on the first stage of a synchronizer: the first
         # capture flop of u_core_to_cfg leaves its place and goes after the chain's last flop.
         foreach inst [$block getInsts] {
-            if {[string match {u_cdc.u_core_to_cfg.capture*} [string map {\\ {}} [$inst getName]]]} {
+            if {[string match {*u_cdc.u_core_to_cfg.capture*} [string map {\\ {}} [$inst getName]]]} {
                 set first $inst
                 break
             }
