@@ -43,7 +43,8 @@
       "+test=sign",
       "+test=core_reset",
       "+test=cfg_reset"
-    ]
+    ],
+    "defines": {"UTX_LANES": "6", "UTX_TOP": "quercus_utx", "UTX_CASES": "\"tests/cases\""}
   },
   "spec": "doc/specification.rst",
   "model": "model/quercus_utx_model.py",

@@ -76,6 +76,7 @@ def test_burst_structure():
     assert layout[3:9] == [("payload", i) for i in range(5)] + [("pattern", 192)]
     assert layout[-3:] == [("payload", 10), ("pattern", 0), ("pattern", 1)]
     assert model.burst_cycles(settings, 10, lanes=6) == -(-16 * 16 // 3)
+    assert model.burst_cycles(settings, 10, lanes=8) == 4 * 16
 
 
 def test_pilot_address_wraps():
@@ -100,17 +101,19 @@ def test_payload_bit_order():
     assert x[12] == (1, 0)
 
 
-def test_first_sample_of_a_constant_burst():
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_first_sample_of_a_constant_burst(lanes):
     settings = Settings(preamble_words=0, ramp_words=0)
-    cycles = model.burst_samples(settings, [("payload", 0, None)], {}, [0] * 4)
+    cycles = model.burst_samples(settings, [("payload", 0, None)], {}, [0] * 6, lanes=lanes)
     xi, xq, yi, yq = cycles[0]
     assert (xi[0], xq[0]) == (1, 1)
-    assert model.dac_hex(cycles[0])[14:16] == "01"
+    assert model.dac_hex(cycles[0])[2 * lanes - 2:2 * lanes] == "01"
 
 
-def test_phase_advances_counterclockwise():
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_phase_advances_counterclockwise(lanes):
     settings = Settings(preamble_words=0, ramp_words=0, coefficients=(400, 400) + (0,) * 14)
-    cycles = model.burst_samples(settings, [("payload", 0, None)] * 4, {}, [0x040000] * 16)
+    cycles = model.burst_samples(settings, [("payload", 0, None)] * 4, {}, [0x040000] * 24, lanes=lanes)
     angles = []
     for xi, xq, _, _ in cycles[1:]:
         angles += [math.degrees(math.atan2(q, i)) for i, q in zip(xi, xq)]
@@ -118,11 +121,12 @@ def test_phase_advances_counterclockwise():
     assert abs(sum(steps) / len(steps) - 360 / 64) < 0.2
 
 
-def test_six_lanes():
+@pytest.mark.parametrize("lanes, cycles", [(6, 16), (8, 12)])
+def test_lane_count(lanes, cycles):
     settings = Settings(preamble_words=0, ramp_words=0)
-    cycles = model.burst_samples(settings, [("payload", 0, None)] * 3, {}, [0x1000] * 16, lanes=6)
-    assert len(cycles) == 16
-    assert len(model.dac_hex(cycles[0])) == 48
+    samples = model.burst_samples(settings, [("payload", 0, None)] * 3, {}, [0x1000] * 16, lanes=lanes)
+    assert len(samples) == cycles
+    assert len(model.dac_hex(samples[0])) == 8 * lanes
 
 
 # FRAMER AND REGISTERS
@@ -172,17 +176,29 @@ def test_ambiguous_grant_is_refused():
 
 # PAYLOAD FIFO
 
-def dropped_behind_burst(release_cycle):
+def dropped_behind_burst(release_cycle, lanes, preamble_words=0):
     """Burst A reads 100 words while the 300 words of dropped grant B wait behind them in a full
-    FIFO, and 150 further words for grant C are released at release_cycle."""
+    FIFO, and 150 further words for grant C are released at release_cycle. With a preamble the
+    pattern words are written first and every cycle moves by PATTERN_SETUP."""
+    settings = Settings(preamble_words=preamble_words, ramp_words=0)
     beats = model.FIFO_BEATS - 8
     extra = 4 * 150
-    a_start = beats + 300
-    a_cycles = model.burst_cycles(Settings(preamble_words=0, ramp_words=0), 100, lanes=6)
-    events = small_burst_setup() + [
+    setup = small_burst_setup()
+    if preamble_words:
+        setup = [
+            Event("CFGW", 150, address=model.REG_PREAMBLE_WORDS, data=preamble_words),
+            Event("CFGW", 150, address=model.REG_RAMP_WORDS, data=0),
+        ]
+        for address in range(preamble_words):
+            setup.append(Event("CFGW", 150, address=model.PATTERN_X_BASE + address, data=address))
+            setup.append(Event("CFGW", 150, address=model.PATTERN_Y_BASE + address, data=~address & 0xFFFFFFFF))
+        setup.append(Event("CFGW", 150, address=model.REG_COMMIT, data=1))
+    a_start = beats + 300 + (PATTERN_SETUP if preamble_words else 0)
+    a_cycles = model.burst_cycles(settings, 100, lanes=lanes)
+    events = setup + [
         Event("GRANT", 40, start=0, length=0),
         Event("BEATS", 50, count=beats),
-        Event("GRANT", 600, start=a_start - 43, length=100),
+        Event("GRANT", a_start - 1740, start=a_start - 43, length=100),
         Event("GRANT", a_start + 10, start=a_start + 100 - 43, length=300),
         Event("GRANT", a_start + 11, start=a_start + a_cycles + 1000 - 43,
               length=(beats + extra) // 4 - 400),
@@ -190,11 +206,22 @@ def dropped_behind_burst(release_cycle):
         Event("END", a_start + 6000),
     ]
     events.sort(key=lambda event: event.cycle)
-    return model.simulate(events, [0] * (beats + extra), 6)
+    return model.simulate(events, [0] * (beats + extra), lanes)
 
 
-def test_dropped_words_hold_space_until_the_last_read():
+# At 8 lanes a burst reads payload as fast as the FEC can send it, so the FIFO fills behind the
+# dropped words only while A sends its preamble. At 6 lanes it also fills while A reads payload.
+PATTERN_SETUP = 4000
+A_START = model.FIFO_BEATS - 8 + 300
+
+
+@pytest.mark.parametrize("lanes, preamble_words, early, late", [
+    (6, 0, A_START + 108, A_START + 708),
+    (6, 16, A_START + PATTERN_SETUP + 30, A_START + PATTERN_SETUP + 700),
+    (8, 16, A_START + PATTERN_SETUP + 30, A_START + PATTERN_SETUP + 700),
+])
+def test_dropped_words_hold_space_until_the_last_read(lanes, preamble_words, early, late):
     with pytest.raises(model.AmbiguousCase, match="FIFO may fill"):
-        dropped_behind_burst(model.FIFO_BEATS + 400)
-    result = dropped_behind_burst(model.FIFO_BEATS + 1000)
+        dropped_behind_burst(early, lanes, preamble_words)
+    result = dropped_behind_burst(late, lanes, preamble_words)
     assert [grant.fate for grant in result.grants] == ["sync", "armed", "overlap", "armed"]

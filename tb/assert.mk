@@ -1,6 +1,6 @@
 # ASSERTION SIMULATION
 
-ASSERT_BUILD ?= build/assert_sim
+ASSERT_BUILD ?= build/assert_sim/$(DESIGN)
 ASSERT_RTL ?= $(RTL_FILES)
 ASSERT_TIMEOUT ?= 600
 VERILATOR ?= verilator
@@ -25,7 +25,7 @@ VERILATOR_FLAGS = --binary --timing --assert -j 4 --timescale $(BENCH_TIMESCALE)
 # run with a %Error line, and any %Error or %Warning line of a run fails it.
 assert-sim:
 	@test -n "$(ASSERT_RTL)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_RUNS)" -a -n "$(BENCH_PERIOD)" -a -n "$(BENCH_MACROS)" \
-		|| { echo "assert-sim: design.json or the sign-off configuration lacks a field"; exit 1; }
+		|| { echo "assert-sim: $(DESIGN_JSON) or the sign-off configuration lacks a field"; exit 1; }
 	@test -f "$(BENCH_CELLS)" || { echo "assert-sim: no kit cell models at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(ASSERT_BUILD)
 	@rm -rf $(ASSERT_BUILD)/obj $(ASSERT_BUILD)/*.log

@@ -3,7 +3,9 @@
 module quercus_utx_tb;
 
   // SIZES AND LIMITS
-  localparam int LANES = 6;
+  // The level's design JSON defines UTX_LANES, UTX_TOP and UTX_CASES, and the build stops on
+  // any of them undefined.
+  localparam int LANES = `UTX_LANES;
   localparam int RAIL_BITS = 8 * LANES;
   localparam int PORT_BITS = 4 * RAIL_BITS;
   localparam int PORT_DIGITS = PORT_BITS / 4;
@@ -58,7 +60,7 @@ module quercus_utx_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  quercus_utx dut (
+  `UTX_TOP dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .fec_data    (fec_data),
@@ -935,7 +937,7 @@ module quercus_utx_tb;
       stop_run("+period_ns must be positive");
       return;
     end
-    case_folder = {"tests/cases/", test_name};
+    case_folder = {`UTX_CASES, "/", test_name};
     read_stimulus({case_folder, "/stim.txt"});
     if (finished)
       return;
@@ -956,8 +958,8 @@ module quercus_utx_tb;
     restart_phase();
     open_case();
     if (!finished) begin
-      $display("run %s: clk_core %.4f ns, %0d lanes, %0d grants, %0d beat releases, %0d register accesses, END at cycle %0d",
-               test_name, period_ns, LANES, grant_cycle.size(), beats_cycle.size(), access_cycle.size(), end_cycle);
+      $display("run %s from %s: clk_core %.4f ns, %0d lanes, %0d grants, %0d beat releases, %0d register accesses, END at cycle %0d",
+               test_name, case_folder, period_ns, LANES, grant_cycle.size(), beats_cycle.size(), access_cycle.size(), end_cycle);
 
       // The core_reset run holds the first half of the initial reset in test mode, where the
       // reset synchronizers are bypassed, and leaves test mode while both resets are still low.

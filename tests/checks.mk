@@ -1,12 +1,17 @@
 # OWN CHECKS
 
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= build/checks/$(DESIGN)
 IVERILOG ?= iverilog
 VVP ?= vvp
 OPENROAD ?= openroad
 YOSYS ?= yosys
 SIM_TIMEOUT ?= 3600
-IVERILOG_FLAGS = -g2012 -gno-specify
+
+# The lane count and the top's name reach the reset and scan benches as the testbench's defines
+# in the level's design JSON.
+SIM_DEFINES = $(shell python3 -c 'import json, shlex; defines = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}); \
+	print(" ".join(shlex.quote("-D%s=%s" % item) for item in defines.items()))')
+IVERILOG_FLAGS = -g2012 -gno-specify $(SIM_DEFINES)
 
 STDCELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 STDCELL_SOURCES = $(wildcard $(STDCELL_DIR)/asap7sc7p5t_*.v) $(STDCELL_DIR)/empty.v

@@ -2,7 +2,9 @@
 
 module reset_tb;
 
-  localparam int LANES = 6;
+  // The level's design JSON defines UTX_LANES and UTX_TOP, and the build stops on either of
+  // them undefined.
+  localparam int LANES = `UTX_LANES;
   localparam int RAIL_BITS = 8 * LANES;
   localparam real CORE_HALF_PS = 470.5;
   localparam real CFG_HALF_PS = 4000.0;
@@ -42,7 +44,7 @@ module reset_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  quercus_utx dut (
+  `UTX_TOP dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .fec_data    (fec_data),

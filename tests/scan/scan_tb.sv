@@ -2,7 +2,9 @@
 
 module scan_tb;
 
-  localparam int LANES = 6;
+  // The level's design JSON defines UTX_LANES and UTX_TOP, and the build stops on either of
+  // them undefined.
+  localparam int LANES = `UTX_LANES;
   localparam int RAIL_BITS = 8 * LANES;
   localparam int CHAINS = 16;
   localparam int CORE_CHAINS = 15;           // chains 0 to 14 on clk_core, 15 on clk_cfg
@@ -42,7 +44,7 @@ module scan_tb;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
 
-  quercus_utx dut (
+  `UTX_TOP dut (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
     .fec_data    (fec_data),
