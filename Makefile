@@ -179,12 +179,21 @@ flow-clean:
 FORCE:
 
 # TESTS
-# The README's test command: the model's own tests, then the sign-off run of the bench and
-# its mutants and coverage on the RTL.
-.PHONY: test
-test:
+# The README's test command: the model's own tests, and for each level the sign-off run of the
+# bench with its mutants and coverage on the RTL. Under make -j the levels run side by side,
+# each on its share of the cores.
+LEVELS = quercus_utx quercus_utx_l8
+LEVEL_TESTS = $(addprefix test-,$(LEVELS))
+TEST_CORES ?= 7
+
+.PHONY: test model-test $(LEVEL_TESTS)
+test: model-test $(LEVEL_TESTS)
+
+model-test:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff_test/$(DESIGN)
+
+$(LEVEL_TESTS): test-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(TEST_CORES) --out build/signoff_test/$*
 
 # FINAL CHECKS
 # SLVT share and pin order on the final database, and the floorplan and scan targets again.

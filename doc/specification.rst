@@ -560,3 +560,87 @@ accesses. The static drop analysis draws the whole 46.0 mW at 0.7 V, with 4.99 m
 each macro instance. The drop figures therefore rest on more macro current than the
 requirements assume, and they are estimates for the reasons under
 `SRAM views and estimates`_.
+
+8-lane derivative
+-----------------
+
+The derivative ``quercus_utx_l8`` is the same design at ``LANES = 8``. Its top
+instantiates ``quercus_utx`` as ``u_utx`` with ``LANES = 8`` and has the same port names,
+so the shared RTL and the release's netlist stay as they are. Clocks, modes, corners,
+port budgets, layers and limits are those of the release, and so are the register map,
+the burst format and every latency. Flat names in its netlist carry the ``u_utx.``
+prefix.
+
+===============================  ============================  ============================
+Item                             ``quercus_utx`` (6 lanes)     ``quercus_utx_l8``
+===============================  ============================  ============================
+symbols per polarization         3 a cycle                     4 a cycle
+symbol rate                      3.1875 GBd, 12.75 Gb/s        4.25 GBd, 17 Gb/s
+DAC port                         192 bits, ``dac_xi[47:0]``    256 bits, ``dac_xi[63:0]``
+                                 and so on                     and so on
+ports                            388                           452
+cells, synthesized               48,773                        61,612
+cells without buffers            45,987                        58,156
+registers, synthesized           5,912                         7,251
+cell area, synthesized (um2)     6,633.8                       8,412.0
+power at TT, ``workload``        46.0 mW                       about 52 mW, estimate
+===============================  ============================  ============================
+
+Both synthesis figures come from the project's synthesis script on the frozen RTL (runs
+``signoff-7a203b4`` and ``synth-l8``). The configuration domain keeps its 94 registers,
+so the core domain has 7,157. Placement will add port, repair and tap cells, about 5%
+in the release, which puts the derivative near 65,000 placed cells, inside the ceiling
+of 100,000 that the limits keep from the release. The power estimate takes the release's
+macro power (24.96 mW) and scales its standard-cell power (21.04 mW) by the cell area.
+
+Outline
+~~~~~~~
+
+The outline is sized as the release's was: the synthesized cell area plus the macros'
+2,194.5 um2 at 54% starting utilization, in a die of aspect 4:1 with the 1.08 um core
+margin all round. That gives a core of 284.04 by 69.39 um inside a die of 286.20 by
+71.55 um (20,477.61 um2), at 53.8% starting utilization (run ``synth-l8``). Sizing from
+the placed cell area instead would miss the target, because placement grew the release's
+cell area by 12.7% (6,633.8 to 7,477.2 um2), and the core would then start near 49%.
+The outline is frozen with the derivative's RTL, and the die area then joins the limits
+as a goal.
+
+Slice columns
+~~~~~~~~~~~~~
+
+The floorplan keeps the release's topology: the macro cluster over the middle of the
+north edge, the ramp macro in the spine below its channel, slices 0 to 3 west of the
+cluster and 4 to 7 east. Each slice is about 25 um wide and the full core height, with
+its 32 DAC pins (8 bits of each rail) directly south. The release's placer left slices
+0, 1, 2 and 4 in two patches each and part of slice 1 under the cluster, so some DAC
+outputs travelled up to 100 um to their pins. The derivative therefore holds each slice
+in its column by a placement region, and the floorplan check reports for each slice the
+share of its registers inside its column. Clock and repair buffers join no region, so
+the columns leave channels for them.
+
+The ramp macro's grid reaches the supply only through the M9 straps that cross it. On the
+wider outline the macro, centred under the channel, fell between two VSS straps and its
+VSS pins were left open, so the derivative's floorplan moves it 10.8 um west, one pitch
+of the M7 strap pairs and half the M9 pitch, which puts a strap of each net over it.
+
+Latency and the spare stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps both latencies exactly: 12 cycles from the grant start to the first
+DAC word and 13 cycles for a frequency word (`Pipeline and latency`_). The model, the
+test cases and the testbench count these figures at both lane counts.
+
+The broadcasts from the spine reach the far edges of slices 0 and 7 across about 195 um,
+against 181 um in the release. If placed timing needs a repeater on them, the spare
+stage of the latency table (edge 11, in the formatter) moves to the slice inputs. It
+then registers every broadcast that meets at the rotator, the symbols with their valid
+and first flags and the phases with their carry, valid and the gain, so that data and
+coefficients still arrive together and neither latency changes. The move is made by a
+parameter whose default keeps the release's arrangement, which only the derivative's
+top sets, so the 6-lane netlist does not change.
+
+Scan
+~~~~
+
+The derivative has the same 16 chains. The 15 core chains share about 7,160 flops,
+about 480 each, stitched by location and within a slice where possible.

@@ -179,3 +179,14 @@ stage does not give.
      - 0 (deck)
      - 7,477.2
      - :doc:`release-1.0`
+   * - synth-l8
+     - 3aaef13
+     - ``quercus_utx_l8``: synthesis (61,612 cells, 8,412.0 um2), early sign-off, placement
+       without slice regions
+     - +51.8
+     - 0
+     - -
+     - -
+     - -
+     - 9,111.4
+     - :doc:`synth-l8`
