@@ -237,6 +237,20 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        0.23% to 0.35%.
      - ``ir-map`` and ``ir-map-selftest`` in run ``signoff-7a203b4``; record
        ``ir-drop-7a203b4``
+   * - L-12
+     - The specification and the model judged a grant's overlap against the end of the
+       last armed burst, where the RTL compares it with the burst in the sequencer,
+       from that burst's start. After a sync that moved the counter back while the
+       sequencer was idle, the RTL sent a grant that the model dropped, and a grant
+       almost half a wrap ahead of a running burst's start was dropped by the RTL and
+       armed by the model. No case reached either, and both levels share the framer.
+     - medium
+     - The RTL is frozen and its rule cuts no burst, so the specification, the
+       interface and the model now state the RTL's rule, with both situations. A grant
+       can lie at most 2^19 - 1 cycles (493 us) after a running burst's start.
+     - ``grants`` at both lane counts, which fails with cases from the old rule (895
+       checks at 6 lanes, 671 at 8) and passes with the new; the model's tests at both
+       lane counts
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so

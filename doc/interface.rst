@@ -45,6 +45,9 @@ Port                      Dir    Bits   Clock       Function
 Every output is driven from a register. ``scan_out`` is tied low in the RTL and driven
 by the chains after scan insertion.
 
+The 8-lane derivative ``quercus_utx_l8`` has the same ports and registers. Its four DAC
+rails are 64 bits wide (samples 0 to 7), so it has 452 ports against the release's 388.
+
 Payload and grants
 ------------------
 
@@ -60,9 +63,9 @@ handshake cycle. The time counter then advances by one every cycle, modulo 2^20.
 
 A burst starts in the cycle ``n_S`` in which the time counter equals its start.
 ``dac_burst`` is high from cycle ``n_S + 12`` for ``4 W`` cycles, and the DAC words in
-those cycles are the burst's samples. The port widths are those of 6 lanes, the built
-lane count (``32 x LANES`` bits in all), and a burst of ``W`` words lasts
-``ceil(16 W / 3)`` cycles at 6 lanes in place of ``4 W``.
+those cycles are the burst's samples. The port widths follow the lane count
+(``32 x LANES`` bits in all), and a burst of ``W`` words lasts ``ceil(16 W / 3)`` cycles
+at 6 lanes in place of ``4 W``.
 
 Frequency word
 --------------
@@ -148,12 +151,22 @@ commit against a start                                  the commit applies to th
 shadow write while a commit is pending                  ``cfg_err``, no effect
 commit while a commit is pending                        no further effect, completes without error
 grant queue full                                        ``grant_ready`` low, the grant waits at the port
-grant with a start less than 8 cycles ahead, or past    dropped, ``DROP_LATE`` counts it, its payload words are removed
-grant starting before the end of the armed or active    dropped, ``DROP_OVERLAP`` counts it, its payload words are removed
-burst
+grant with a start less than 8 cycles ahead of the      dropped, ``DROP_LATE`` counts it, its payload words are removed
+counter in the cycle after its evaluation, or past
+grant evaluated while a burst is in the sequencer,      dropped, ``DROP_OVERLAP`` counts it, its payload words are removed.
+with a start from 2^19 cycles before that burst's       A grant evaluated while the sequencer is idle is not compared with
+start to its last cycle                                 any burst (rule 3 of the grant handling in :doc:`specification`)
 grant before the first time sync after a core reset     dropped, ``DROP_UNSYNCED`` counts it, its payload words are removed
 grant start across the wrap of the time counter         the start is compared as a signed distance modulo 2^20, so a start
                                                         up to 2^19 - 1 cycles ahead is in the future
+grant evaluated ``e`` cycles into a burst, with a       dropped, ``DROP_OVERLAP`` counts it. Its start lies 2^19 cycles or
+start ``2^19 - e`` or more cycles ahead of the counter  more after the burst's start, which reads as before it. While a
+                                                        burst runs, a grant can start at most 2^19 - 1 cycles (493 us)
+                                                        after that burst's start
+sync that moves the counter back under a running        a grant that then starts before that burst's start value is dropped
+burst                                                   as overlapping, ``DROP_OVERLAP`` counts it
+sync that moves the counter back after a burst has      a grant that then starts before that burst's old end is armed and
+left the sequencer                                      sent, because that burst is over
 back-to-back grants                                     a start equal to the end of the previous burst is accepted and the
                                                         bursts join with ``dac_burst`` high throughout
 FIFO full                                               ``fec_ready`` low
@@ -169,7 +182,7 @@ core reset alone                                        as stated under the rese
 configuration reset alone                               ``cfg_ack`` stays low, bursts continue with the current settings,
                                                         an access in flight is performed once or not at all
 access in the first cycle after the core reset ends     ``cfg_err`` with no effect until the link is up, then served
-access in the first cycle after the configuration      held until the link is up, then served once
+access in the first cycle after the configuration       held until the link is up, then served once
 reset ends
 unmapped address                                        ``cfg_err``, read data 0
 ======================================================  ==================================================================

@@ -258,33 +258,79 @@ queue, and the counter reads the grant's start value 3 cycles after the cycle of
 handshake, then counts on. After a core reset the counter starts at 0 and the framer is
 not synchronized. Every grant with a non-zero length that arrives before the first sync
 is dropped and counted. This lets the grant source align the block with its own time
-base after any reset. A sync should be sent while the framer is idle. A sync while a
-grant is armed or queued moves the counter under it, and those grants are then compared
-with the new time.
+base after any reset.
+
+A sync should be sent while the framer is idle. A sync while a grant is armed or queued
+moves the counter under it, and those grants are then compared with the new time. A
+burst that has started runs on unchanged. The overlap rule (rule 3 under
+`Grant handling`_) compares a grant with the start value of the burst in the sequencer,
+which a sync does not change, and with no burst once the sequencer is idle:
+
+* After a sync that moves the counter back under a running burst, a grant whose start
+  on the new count lies before that burst's start is dropped as overlapping.
+* After a sync that moves the counter back while the sequencer is idle, a grant may start
+  before the old end of the burst sent last. It is armed and sent, because that burst is
+  over.
 
 Grant handling
 ~~~~~~~~~~~~~~
 
-Grants enter a 4-entry queue. The head of the queue is evaluated when no grant is
-armed. With ``d`` the signed distance from the time counter to the grant's start,
-modulo 2^20, and ``E`` the end of the last armed burst (its start plus ``4 W``):
+Grants enter a 4-entry queue. The head of the queue is evaluated in a cycle ``n_E`` in
+which no grant is armed and no earlier grant is still being judged. The judgement takes
+two register stages, so the grant is dropped or armed at the end of cycle ``n_E + 2``,
+and the next evaluation can follow in cycle ``n_E + 3``. A grant is evaluated at most 4
+cycles after it reaches the head of the queue with no grant armed, and the armed slot
+frees in the cycle after the armed grant starts.
+
+The armed grant starts when the time counter equals its start. Let ``n_S`` be that
+cycle and ``C`` the burst's length in cycles, which is ``4 W`` at 8 lanes
+(`Lane count of six`_). The burst is in the sequencer in cycles ``n_S + 1`` to
+``n_S + C``. ``dac_burst`` is high in cycles ``n_S + 12`` to ``n_S + 12 + C - 1``, and
+the DAC word of cycle ``n_S + 12 + b`` is burst cycle ``b``. The start latency is
+therefore 12 cycles, within the 14 that the requirements allow.
+
+For a grant evaluated in cycle ``n_E``, ``d`` is the signed distance, modulo 2^20, from
+the time counter in cycle ``n_E + 1`` to the grant's start. If a burst is in the
+sequencer in cycle ``n_E``, ``S`` is that burst's start and ``D`` the signed distance,
+modulo 2^20, from ``S`` to the grant's start. The rules apply in this order:
 
 #. a grant that arrived before the first sync is dropped as unsynchronized;
 #. a grant with ``d < 8`` is dropped as late, so no grant waits for a wrap of the
    counter;
-#. a grant whose start lies before ``E``, measured as a signed distance, is dropped as
-   overlapping, so no burst is cut short or runs into another;
+#. a grant evaluated while a burst is in the sequencer is dropped as overlapping if
+   ``D < C``, so no burst is cut short or runs into another. This includes every start
+   up to 2^19 cycles before ``S``. A grant evaluated while the sequencer is idle is not
+   compared with any earlier burst;
 #. otherwise the grant is armed. ``W`` is computed at this point from the settings
    that the burst will use.
 
-A grant is evaluated at most 4 cycles after it reaches the head of the queue with no
-grant armed, and the armed slot frees in the cycle after the armed grant starts. Bursts
-may follow each other without a gap, and ``dac_burst`` then stays high across the join.
+Only the burst in the sequencer needs comparing. The armed slot is empty at every
+evaluation, and a grant that passes rule 2 after a burst has left the sequencer starts
+after that burst on the same count. Without a sync in between, rule 3 therefore drops
+exactly the grants that start before the end ``E = S + C`` of the last armed burst. A
+grant that starts at ``E`` joins that burst without a gap, and ``dac_burst`` then stays
+high across the join.
 
-The armed grant starts when the time counter equals its start. Let ``n_S`` be that
-cycle. ``dac_burst`` is high in cycles ``n_S + 12`` to ``n_S + 12 + 4W - 1``, and the DAC
-word of cycle ``n_S + 12 + b`` is burst cycle ``b``. The start latency is therefore 12
-cycles, within the 14 that the requirements allow.
+Two cases differ from a plain comparison with ``E``:
+
+* A sync moves the counter back after a burst has left the sequencer. A later grant
+  that starts before that burst's old end ``E`` is armed and sent (`Time base`_).
+* A grant lies almost half a wrap ahead. Rule 3 measures from ``S``, not from the
+  counter. A grant evaluated ``e`` cycles into a burst (``n_E = n_S + e``) can pass rule 2
+  with a start ``2^19 - e`` cycles or more ahead of the counter in cycle ``n_E``. Its
+  ``D`` is then 2^19 or more, which reads as negative, and the grant is dropped as
+  overlapping. While a burst runs, a grant can therefore start at most 2^19 - 1 cycles
+  (493 us) after that burst's start. This limits how far ahead a grant may lie and cuts
+  no burst.
+
+The framer forms rule 3 without a division. In cycle ``n_E`` it registers whether the
+sequencer runs. In cycle ``n_E + 1`` it registers bits 19 to 16 of the 20-bit difference
+between the grant's start and ``S``, and ``G`` times that difference modulo 2^20, where
+``G = LANES/2``. Bit 19 set means a start before ``S``. Bits 18 to 16 not all zero put the
+start 2^16 cycles or more after ``S``, which never overlaps, because ``C`` stays below
+2^16 (45,371 cycles at most, at 6 lanes with every length field at its largest).
+Otherwise the grant overlaps if ``G D < 16 W``, with ``W`` of the burst in the sequencer,
+which holds exactly when ``D < C``.
 
 Payload stream
 ~~~~~~~~~~~~~~

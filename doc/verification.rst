@@ -7,19 +7,34 @@ expects, and a self-checking SystemVerilog testbench drives the inputs into the 
 compares every DAC word and every register read with them. The testbench is written from
 the same documents by another author than the RTL.
 
-The block is built with 6 lanes, so the testbench (``LANES`` in ``tb/quercus_utx_tb.sv``)
-and the case generator (``LANES`` in ``model/gen_cases.py``) both use 6. A burst of ``W``
-words then lasts ``ceil(16 W / 3)`` cycles and the DAC port is 192 bits wide. The model
-serves 6 and 8 lanes. ``model/test_model.py`` (pytest) checks its arithmetic, the burst
-structure and the grant fates at both lane counts.
+One testbench, ``tb/quercus_utx_tb.sv``, serves both levels, the release ``quercus_utx``
+at 6 lanes and the derivative ``quercus_utx_l8`` at 8. Each level's design JSON gives the
+bench its lane count, the top's name and its case folder as the defines ``UTX_LANES``,
+``UTX_TOP`` and ``UTX_CASES``. The bench overrides no parameter of the design and does not
+build without the three defines. Both levels have the same nine runs.
+
+==================  ==================================  =====  ========================
+Level               Design JSON                         Lanes  Case folder
+==================  ==================================  =====  ========================
+``quercus_utx``     ``design.json``                     6      ``tests/cases``
+``quercus_utx_l8``  ``designs/quercus_utx_l8.json``     8      ``tests/cases/lanes8``
+==================  ==================================  =====  ========================
+
+A burst of ``W`` words lasts ``ceil(16 W / 3)`` cycles at 6 lanes and ``4 W`` at 8, and
+the DAC port is 192 or 256 bits wide. The model serves both lane counts, and
+``model/test_model.py`` (pytest) checks its arithmetic, the burst structure and the grant
+fates at both.
 
 Test cases
 ----------
 
-``model/gen_cases.py`` writes every case under ``tests/cases/NAME/``. The files are
-generated and committed with their generator, and each opens with a comment line that says
-so. The testbench skips lines that start with ``#`` and fails on any other line that it
-cannot parse. A case has three files.
+``python3 model/gen_cases.py`` writes the 6-lane cases, one folder a run under
+``tests/cases/NAME/``, and ``python3 model/gen_cases.py --lanes 8 --out tests/cases/lanes8``
+writes the 8-lane cases under ``tests/cases/lanes8/NAME/``. Run names after the options
+limit it to those runs. The files are generated and committed with their generator, and
+each opens with a comment line that says so and gives the generator's lane option. The
+testbench skips lines that start with ``#`` and fails on any other line that it cannot
+parse. A case has three files.
 
 ``stim.txt`` holds one event per line, in order of cycle. Cycle 0 is the first core
 cycle after the testbench releases ``rst_core_n`` at the start of the run, and cycles
@@ -50,10 +65,11 @@ Outside every burst ``dac_burst`` is low and every DAC code is 0.
 The generator keeps every case clear of the windows in which the specification leaves the
 cycle open: a register access is assumed to take between 2 and 10 ``clk_cfg`` cycles, a
 commit is never within that window of a grant being armed, a payload word is complete
-either well before or well after it is due, and grants keep more than 16 cycles from
-the lead-time and overlap bounds unless they test them. The model refuses a case that
-meets one of these windows, and the generator then reports the reason and writes no files
-for that case.
+either well before or well after it is due, grants keep more than 16 cycles from the
+lead-time and overlap bounds unless they test them, and no grant that the overlap rule
+would drop is evaluated near the cycle in which the burst ahead of it leaves the
+sequencer. The model refuses a case that meets one of these windows, and the generator
+then reports the reason and writes no files for that case.
 
 The model also refuses a case in which the payload FIFO could hold more than 2040 beats,
 8 short of its 2048 macro beats and 15 short of the 2055 that the interface states. It
@@ -74,9 +90,9 @@ allows ``fec_ready`` that many cycles to follow a word that has left.
 Runs
 ----
 
-Every run is one ``+test=NAME`` of the same testbench. All nine together simulate in
-1.1 s on the RTL (``rtl_simulation_s`` of the sign-off run below), well inside the 40 s that
-``design.json`` allows.
+Every run is one ``+test=NAME`` of the same testbench. All nine together simulate in 1.8 s
+at 6 lanes and 2.1 s at 8 on the RTL (``rtl_simulation_s`` of the sign-off runs below),
+well inside the 40 s that each design JSON allows.
 
 ============  ===========================================================================
 Run           What it shows
@@ -90,44 +106,48 @@ config        register map, reset values, unmapped and read-only addresses, comm
               are written and read back in each memory. A burst with 32 preamble words
               and 32 ramp words runs while register reads and writes of both memories
               are issued back to back.
-coefficients  all coefficients reloaded while bursts run back to back, each burst shaped
-              by one whole set. Four full-scale sets (all -512, all +511, and -512 and
-              +511 alternating from tap to tap and from tap pair to tap pair) shape
-              payload of constant and alternating symbol runs, which drive every
-              polyphase sum of every rail to both of its ends, ``S = +4096`` and
-              ``-4096`` for taps of -512. The generator checks that the ends are reached.
+coefficients  all coefficients reloaded while bursts run back to back (36 bursts at 6
+              lanes, 48 at 8), each burst shaped by one whole set. Four full-scale sets
+              (all -512, all +511, and -512 and +511 alternating from tap to tap and
+              from tap pair to tap pair) shape payload of constant and alternating
+              symbol runs, which drive every polyphase sum of every rail to both of its
+              ends, ``S = +4096`` and ``-4096`` for taps of -512. The generator checks
+              that the ends are reached.
 grants        late, overlapping, back-to-back and wrapping grants, unsynchronized grants,
               a full queue, and the payload of every dropped grant removed from the
               stream. Burst C joins burst A after the grant between them is dropped.
               A late grant of 3585 words (length bits 11 to 9 set) is followed by a
               burst that must carry its own payload. Last, grant Q (200 words) is dropped
               while burst P (120 words) reads its payload, with the FIFO at the 2040-beat
-              limit of the model's count throughout. The FEC tops the FIFO up after each of P's reads and
-              refills the 804 beats of Q's words and P's last word from the cycle after
-              the latest cycle of P's last payload read. Burst R (510 words) follows, and
-              ``UNDERRUN`` reads 0.
+              limit of the model's count throughout. The FEC tops the FIFO up after
+              each of P's reads and refills the 804 beats of Q's words and P's last word
+              from the cycle after the latest cycle of P's last payload read. Burst R
+              (510 words) follows, and ``UNDERRUN`` reads 0. The run ends with the three
+              parts on the overlap rule that are described under `Overlap rule`_.
 underrun      a payload word missing when due, filler sent, the late word removed, the
               burst ending on time
 frequency     frequency word and trim changes between and within bursts, bit-exact. The
               eighth burst runs at frequency 0 with its preset one step below a sine
-              table bin. The ninth applies a commit of trim 0xAAA against the word
-              0x2000, so lane 3 has the offset ``3f = 0x7FFE``. Its preset places that
-              lane 0x400 above a table bin edge in the first two burst cycles, which run
-              without ramps, so an offset short by 0x800 moves it into the bin below. The
-              generator checks that both cycles change bin and coefficients.
+              table bin. The ninth applies a commit of a trim against the word 0x2000
+              that gives the largest frequency whose step stays within one table bin,
+              trim 0xAAA at 6 lanes (lane 3 has the offset ``3f = 0x7FFE``) and trim
+              0xFFFFFF at 8 (offset 0x5FFD). Its preset places lane 3 0x400 above a
+              table bin edge in the first two burst cycles, which run without ramps,
+              so an offset short by 0x800 moves it into the bin below. The generator
+              checks that both cycles change bin and coefficients.
 sign          phase advance per sample at the DAC port for a known frequency word,
               measured without the model
 core_reset    core reset in mid-traffic and in mid-access, short and long, zero codes and
               ``dac_burst`` low from the first cycle, an access in the first cycle after
               the reset ends, no access repeated. The first half of the initial reset is
               held in test mode, where the reset synchronizers are bypassed.
-cfg_reset     configuration reset in mid-access, short and long, bursts unaffected, an
-              access in the first cycle after the reset ends, no access repeated. Two
-              resets, one short and one long, follow a commit that is the core's odd
-              access since the last reset. Seven further short resets are each followed
-              by a read that starts in ``clk_cfg`` cycle 0 to 6 after the reset
-              synchronizer releases, and every one must be held and served without
-              ``cfg_err``.
+cfg_reset     configuration reset in mid-access, short and long, bursts unaffected (16
+              bursts at 6 lanes, 21 at 8), an access in the first cycle after the reset
+              ends, no access repeated. Two resets, one short and one long, follow a
+              commit that is the core's odd access since the last reset. Seven further
+              short resets are each followed by a read that starts in ``clk_cfg`` cycle
+              0 to 6 after the reset synchronizer releases, and every one must be held
+              and served without ``cfg_err``.
 ============  ===========================================================================
 
 Checks made in every run:
@@ -144,6 +164,45 @@ Checks made in every run:
 * no released beat refused by a low ``fec_ready`` outside a core reset, by the FIFO count
   above.
 
+Overlap rule
+~~~~~~~~~~~~
+
+The framer compares a grant only with the burst in its sequencer, and measures from that
+burst's start value, as the grant handling of :doc:`specification` states. Without a sync,
+and for grants less than about half a wrap ahead, this drops exactly the grants that start
+before the end of the last armed burst. The last three parts of ``grants`` cover the
+cases where the two differ, at both lane counts:
+
+* Burst S runs when a sync moves the counter back by 2^17. Grant T, due 300 cycles later
+  on the new count, lies before the start of S and is dropped as overlapping. A second
+  sync after S moves the counter forward again, and burst U follows.
+* After U has left the sequencer, a sync moves the counter back so that grant V starts
+  about halfway through U's old window. V is armed and sent, and ``DROP_OVERLAP`` and
+  ``BURSTS`` are read after it.
+* Grant M arrives 150 cycles into burst K with a start 2^19 - 60 cycles ahead of the
+  counter, so it is not late. It lies 2^19 + 90 cycles after the start of K, reads as
+  before it and is dropped as overlapping. ``DROP_OVERLAP`` is read after K.
+
+A model that compares every grant with the end of the last armed burst drops V and arms M.
+We generated ``grants`` with such a model, with each of the two differences alone and with
+both, and ran it on the RTL with the bench's own comparisons:
+
+==========================================  ==============================  ==============================
+Rule in the model                           6 lanes                         8 lanes
+==========================================  ==============================  ==============================
+end of the last armed burst, every grant    fails 895 checks, the first     fails 671 checks, the first
+                                            ``dac_burst`` high outside      ``dac_burst`` high outside
+                                            every burst (V)                 every burst (V)
+V compared with U after U has left          fails 450 checks (V's burst)    fails 338 checks (V's burst)
+M measured from the end of K                fails 447 checks, the first     fails 335 checks, the first
+                                            ``DROP_OVERLAP`` 6 against 5    ``DROP_OVERLAP`` 6 against 5
+grant handling of the specification         passes                          passes
+==========================================  ==============================  ==============================
+
+``model/test_model.py`` checks the same cases at both lane counts, a grant 2^19 - 300
+cycles ahead that is armed, and a grant that could be evaluated as the burst ahead of it
+leaves the sequencer, which the model refuses.
+
 Design review cases
 -------------------
 
@@ -155,8 +214,9 @@ DR-2              core_reset,     a write completed before a core reset is not p
                                   show as pending after it
 DR-3              core_reset      zero codes and ``dac_burst`` low from the first cycle of
                                   every core reset and after the initial reset
-DR-4              grants          late and overlapping grants are dropped and counted, and a
-                                  grant across the wrap of the time counter starts on time
+DR-4              grants          late and overlapping grants are dropped and counted, a grant
+                                  across the wrap of the time counter starts on time, and the
+                                  overlap rule holds after a sync and half a wrap ahead
 DR-5              frequency       words that arrive between bursts and inside them, bit-exact
 DR-6              sign            measured phase advance against the sign of the word
 DR-7              coefficients,   each burst is shaped by one whole coefficient set
@@ -165,6 +225,10 @@ DR-8              workload        the first and last samples of every burst bit-
                                   ``start_latency_cycles``
 DR-10             workload        ``symbol_rate_mbd`` from a clock of exactly 941 ps, which a
                                   timescale of 1ps/100fs resolves
+DR-11             every run       every run passes at both lane counts, each level with the
+                                  defines and case folder of its own design JSON
+DR-12             workload,       ``start_latency_cycles`` 12, and frequency words applied 13
+                  frequency       cycles after they arrive, bit-exact at both lane counts
 R2-1              grants          A, B dropped, C bit-exact, with C joining A
 R2-2              grants,         the time sync sets the counter, and grants before the first
                   core_reset      sync after a core reset are dropped as unsynchronized
@@ -184,21 +248,23 @@ testbench.
 Mutants and coverage
 --------------------
 
-The figures below come from one run of ``signoff run signoff/quercus_utx.toml --only
-lock,design,bench,mutants,coverage`` on the 6-lane RTL, with the default mutant draw.
-Every check of that run passed.
+The figures below come from ``make -j2 test-quercus_utx test-quercus_utx_l8``, which runs
+``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`` for each level
+on its RTL, with the default mutant draw. Every check of both runs passed.
 
-===========================  =========================  ==========
-Check                        Result                     Bar
-===========================  =========================  ==========
-mutants, all modules         28 of 30 caught            26 of 30
-mutants, control logic       20 of 20 caught            14 of 20
-line coverage                755 of 755 lines           90%
-branch coverage              292 of 292 branches        90%
-===========================  =========================  ==========
+===========================  ====================  ====================  ==========
+Check                        ``quercus_utx``       ``quercus_utx_l8``    Bar
+===========================  ====================  ====================  ==========
+mutants, all modules         28 of 30 caught       29 of 30 caught       26 of 30
+mutants, control logic       20 of 20 caught       20 of 20 caught       14 of 20
+line coverage                755 of 755 lines      755 of 755 lines      90%
+branch coverage              292 of 292 branches   292 of 292 branches   90%
+===========================  ====================  ====================  ==========
 
-One further mutant of the draw was proved equivalent and replaced. The survivors of this
-and earlier draws each got a test where one could catch them:
+At 6 lanes one further mutant of the draw was proved equivalent and replaced. At 8 lanes
+two were proved equivalent in each part of the draw, and two more, which change only a
+macro's idle pins or a scan enable, were set aside by the check's own rule and redrawn.
+The survivors of these and earlier draws each got a test where one could catch them:
 
 * a grant length bit 9 stuck at 0, caught by the 3585-word late grant in ``grants``;
 * a ramp memory address bit stuck, caught by the walking address bits in ``config``;
@@ -229,10 +295,10 @@ the committed case before them passed it.
 Survivors
 ~~~~~~~~~
 
-Two mutants survive, and we found no test that can catch either.
+Two mutants survive at 6 lanes and one at 8, and we found no test that can catch any of
+them.
 
-The first turns the constant 1 in
-``balance_base > 17'sd1`` into 3 (``utx_payload_fifo``, the ``word_avail`` of a pop
+The first turns the constant 1 in ``balance_base > 17'sd1`` into 3 (``utx_payload_fifo``, the ``word_avail`` of a pop
 without a write). After a pop that leaves one or two words, ``word_avail`` then reads 0 for
 the next cycle only, and is right again from the cycle after. The framer reads
 ``word_avail`` only in a payload fetch, and a pop is itself a payload fetch, so the wrong
@@ -247,22 +313,33 @@ The two differ only for a rounded value of exactly 127, where the saturating bra
 same for every input. The mutant check did not prove it equivalent, so it counts as a
 survivor.
 
+The third, in the 8-lane draw, removes the reset from the enable of the NCO's clock gate
+(``utx_nco``, ``!rst_n`` stuck at 0 in ``run | phase_run | !rst_n``). The gate then stays
+closed through a core reset outside a burst. No flop behind that gate has a reset: the
+accumulator takes the preset at every burst start, and the phase registers are loaded
+from it in the next cycle, before the slices use a phase. No port or register therefore
+sees whether the gate opened during the reset, and we list the mutant as equivalent at the
+ports.
+
 Assertion simulation
 --------------------
 
 The FIFO and the framer carry SystemVerilog assertions, which the sign-off bench does not
-enable. ``make assert-sim`` (``tb/assert.mk``) builds the testbench with Verilator
-``--assert --binary --timing`` from the RTL and bench files of ``design.json``, its
-timescale (1ps/100fs), the macro models of the sign-off configuration and the kit's
-Verilog model of its sequential cells (for the clock gate), and runs the nine runs from the
-project root with the plusargs of ``design.json`` and ``+period_ns=0.941`` last. A run
-passes on its ``BENCH PASS`` line with exit status 0 and no ``%Error`` or ``%Warning``
-line, and a fired assertion stops its run with an error.
+enable. ``make assert-sim`` (``tb/assert.mk``) builds the testbench of one level, the
+release by default and the derivative with ``DESIGN=quercus_utx_l8``, in
+``build/assert_sim/LEVEL``. It uses Verilator ``--assert --binary --timing`` with the RTL
+and bench files, defines and timescale (1ps/100fs) of the level's design JSON, the macro
+models of its sign-off configuration and the kit's Verilog model of its sequential cells
+(for the clock gate), and runs the nine runs from the project root with the plusargs of
+the design JSON and ``+period_ns=0.941`` last. A run passes on its ``BENCH PASS`` line
+with exit status 0 and no ``%Error`` or ``%Warning`` line, and a fired assertion stops its
+run with an error.
 
-``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/selftest``, changes the
-FIFO so that owed words are never taken from its stored count, and succeeds only if
-``assert-sim`` then fails with the FIFO's assertion on a pop. It did so in ``grants``,
-``underrun`` and ``core_reset``. On the RTL every run passed, in about 1.2 s for all nine.
+``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/LEVEL/selftest``,
+changes the FIFO so that owed words are never taken from its stored count, and succeeds
+only if ``assert-sim`` then fails with the FIFO's assertion on a pop. At both levels it did
+so in ``grants``, ``underrun`` and ``core_reset``. On the RTL every run passed at both
+levels, in about 2.2 s for all nine at 6 lanes and 2.3 s at 8.
 
 Not checked
 -----------
@@ -270,8 +347,10 @@ Not checked
 * The cycle at which ``cfg_ack`` comes, and the cycle at which ``LINK`` turns 1, beyond
   the bounds of the specification.
 * Register reads of ``TIME``, which are taken with any value.
-* Lane counts other than 6 in the committed cases. The generator and the model serve 8,
-  but the RTL is built and checked at 6 only.
+* Lane counts other than 6 and 8, which the model refuses.
+* The cycle in which a burst leaves the sequencer, as seen by the overlap rule. The cases
+  keep every grant that the rule would drop clear of it, because the evaluation cycle is
+  not seen at the ports.
 * The cycle at which ``fec_ready`` rises after a word leaves the FIFO. The refused-beat
   check allows 15 cycles. On a copy of the RTL that hands the words of a dropped grant
   over 20 cycles after the burst's last payload read, ``grants`` failed on a refused beat

@@ -574,23 +574,48 @@ def build_grants(lanes, sync_value):
     # A sync in burst S moves the counter back by 2^17. Grant T, due 300 cycles later in the
     # new time, then lies far before the start of S and is dropped as overlapping. A second
     # sync after S moves the counter forward again, so that S ends before the later grants.
-    # The release's cases stay as signed off, so this part is generated at 8 lanes only.
-    if lanes == 8:
-        s_length = 60
-        s_start = finish + 300
-        case.beats(s_start - 200, 4 * s_length)
-        case.grant(s_start - 200, s_start, s_length)
-        jump = s_start + 60
-        case.sync(jump, (case.time(jump) - 0x20000) % model.TIME_MODULUS)
-        case.beats(jump + 20, 4 * short)
-        case.grant(jump + 20, None, short, fate="overlap", start=case.time(jump + 320))
-        back = s_start + model.START_LATENCY + case.cycles(settings, s_length) + 100
-        case.sync(back, (case.time(back) + 0x20000) % model.TIME_MODULUS)
-        u_start = back + 300
-        case.beats(back + 10, 4 * short)
-        case.grant(back + 10, u_start, short)
-        case.read(model.REG_DROP_OVERLAP, u_start + short_span + 40)
-        case.read(model.REG_BURSTS)
+    s_length = 60
+    s_start = finish + 300
+    case.beats(s_start - 200, 4 * s_length)
+    case.grant(s_start - 200, s_start, s_length)
+    jump = s_start + 60
+    case.sync(jump, (case.time(jump) - 0x20000) % model.TIME_MODULUS)
+    case.beats(jump + 20, 4 * short)
+    case.grant(jump + 20, None, short, fate="overlap", start=case.time(jump + 320))
+    back = s_start + model.START_LATENCY + case.cycles(settings, s_length) + 100
+    case.sync(back, (case.time(back) + 0x20000) % model.TIME_MODULUS)
+    u_start = back + 300
+    case.beats(back + 10, 4 * short)
+    case.grant(back + 10, u_start, short)
+    case.read(model.REG_DROP_OVERLAP, u_start + short_span + 40)
+    case.read(model.REG_BURSTS)
+
+    # Sync back while idle
+    # After U has left the sequencer, a sync moves the counter back so that grant V starts
+    # about halfway through U's old window. With no burst in the sequencer V is judged against
+    # the counter alone, so it is armed and sent.
+    idle = u_start + model.START_LATENCY + short_span + 200
+    v_start = idle + 620
+    case.sync(idle, (case.time(idle) - (v_start - u_start - short_span // 2)) % model.TIME_MODULUS)
+    case.beats(idle + 20, 4 * short)
+    case.grant(idle + 20, v_start, short)
+    case.read(model.REG_DROP_OVERLAP, v_start + model.START_LATENCY + short_span + 40)
+    case.read(model.REG_BURSTS)
+
+    # Grant almost half a wrap ahead
+    # Grant M arrives 150 cycles into burst K with a start 2^19 - 60 cycles ahead of the
+    # counter, so it is not late. Measured from the start of K it lies 2^19 + 90 cycles on,
+    # which reads as before K, and it is dropped as overlapping.
+    k_length = 100
+    k_start = v_start + short_span + 300
+    case.beats(k_start - 200, 4 * k_length)
+    case.grant(k_start - 200, k_start, k_length)
+    m_present = k_start + 150
+    case.beats(m_present, 4 * short)
+    case.grant(m_present, None, short, fate="overlap",
+               start=(case.time(m_present) + (1 << 19) - 60) % model.TIME_MODULUS)
+    case.read(model.REG_DROP_OVERLAP, k_start + model.START_LATENCY + case.cycles(settings, k_length) + 40)
+    case.read(model.REG_BURSTS)
     return case, wrap_cycle - (sync_cycle + 3)
 
 

@@ -479,7 +479,7 @@ class Epoch:
     syncs: list = field(default_factory=list)
     queue: list = field(default_factory=list)
     synced: bool = False
-    last_end: int = None
+    last_armed: GrantRecord = None
     settings: Settings = field(default_factory=Settings)
     stream_words: int = 0
 
@@ -645,19 +645,32 @@ class Simulation:
         if late:
             self.drop(grant, "late", "drop_late")
             return
-        if epoch.last_end is not None:
-            gap = time_distance(event.start, epoch.last_end)
-            if gap >= GRANT_MARGIN or gap == 0:
-                overlap = False
-            elif gap <= -GRANT_MARGIN or gap == -1:
-                overlap = True
-            else:
-                self.fail("grant %d starts %d cycles from the end of the last armed burst"
-                          % (grant.index, gap))
-            if overlap:
-                self.drop(grant, "overlap", "drop_overlap")
-                return
+        if self.overlaps(grant, epoch.last_armed):
+            self.drop(grant, "overlap", "drop_overlap")
+            return
         self.arm(grant, epoch, distance_early, pending_accesses)
+
+    def overlaps(self, grant, burst):
+        """Judge a grant against the last armed burst, which is in the sequencer from the cycle
+        after its start to its last burst cycle. Its start value is compared, which a sync does
+        not move, and a grant evaluated after it has left is compared with nothing."""
+        if burst is None:
+            return False
+        last_busy = burst.start_cycle + burst.cycles
+        if grant.evaluate_lo > last_busy:
+            return False
+        gap = time_distance(grant.event.start, burst.event.start) - burst.cycles
+        if gap >= GRANT_MARGIN or gap == 0:
+            overlap = False
+        elif gap <= -GRANT_MARGIN or gap == -1:
+            overlap = True
+        else:
+            self.fail("grant %d starts %d cycles from the end of the burst of grant %d"
+                      % (grant.index, gap, burst.index))
+        if overlap and grant.evaluate_hi > last_busy:
+            self.fail("grant %d may be evaluated after the burst of grant %d has left the sequencer"
+                      % (grant.index, burst.index))
+        return overlap
 
     def drop(self, grant, fate, counter):
         grant.fate = fate
@@ -687,7 +700,7 @@ class Simulation:
             grant.settings = epoch.settings
         epoch.settings = grant.settings
         grant.cycles = burst_cycles(grant.settings, grant.event.length, self.lanes)
-        epoch.last_end = (grant.event.start + grant.cycles) % TIME_MODULUS
+        epoch.last_armed = grant
         grant.free_lo = grant.free_hi = grant.start_cycle + 1
         start = grant.start_cycle
         end = start + grant.cycles

@@ -225,3 +225,88 @@ def test_dropped_words_hold_space_until_the_last_read(lanes, preamble_words, ear
         dropped_behind_burst(early, lanes, preamble_words)
     result = dropped_behind_burst(late, lanes, preamble_words)
     assert [grant.fate for grant in result.grants] == ["sync", "armed", "overlap", "armed"]
+
+
+# OVERLAP RULE
+# Burst A (100 words, no preamble or ramps) starts in cycle 2000, at counter 1957, and grant B
+# (10 words) follows. The counter reads cycle - 43 until a further sync.
+
+A_CYCLE = 2000
+A_COUNTER = A_CYCLE - 43
+
+
+def overlap_case(lanes, b_cycle, b_start, sync=None):
+    events = small_burst_setup() + [
+        Event("GRANT", 40, start=0, length=0),
+        Event("BEATS", 50, count=4 * 110),
+        Event("GRANT", 1000, start=A_COUNTER, length=100),
+        Event("GRANT", b_cycle, start=b_start % model.TIME_MODULUS, length=10),
+        Event("CFGR", b_cycle + 4000, address=model.REG_DROP_OVERLAP),
+        Event("CFGR", b_cycle + 4000, address=model.REG_BURSTS),
+        Event("END", b_cycle + 5000),
+    ]
+    if sync is not None:
+        events.append(Event("GRANT", sync[0], start=sync[1] % model.TIME_MODULUS, length=0))
+    events.sort(key=lambda event: event.cycle)
+    result = model.simulate(events, [0] * (4 * 110), lanes)
+    return result, [grant.fate for grant in result.grants if not grant.sync]
+
+
+def a_cycles(lanes):
+    return model.burst_cycles(Settings(preamble_words=0, ramp_words=0), 100, lanes)
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_grant_inside_the_running_burst_is_dropped(lanes):
+    # B arrives 100 cycles into A and starts 50 cycles before A ends, or exactly at its end.
+    result, fates = overlap_case(lanes, A_CYCLE + 100, A_COUNTER + a_cycles(lanes) - 50)
+    assert fates == ["armed", "overlap"]
+    assert [access.data for access in result.accesses][-2:] == [1, 1]
+    result, fates = overlap_case(lanes, A_CYCLE + 100, A_COUNTER + a_cycles(lanes))
+    assert fates == ["armed", "armed"]
+    assert [access.data for access in result.accesses][-2:] == [0, 2]
+    assert result.grants[-1].start_cycle == A_CYCLE + a_cycles(lanes)
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_sync_back_while_idle_lets_a_grant_start_before_the_old_end(lanes):
+    # After A has left the sequencer a sync moves the counter back by 3000, and B starts halfway
+    # through A's old window. With the sequencer idle nothing earlier is compared.
+    idle = A_CYCLE + a_cycles(lanes) + 200
+    counter = idle - 43 - 3000
+    b_start = A_COUNTER + a_cycles(lanes) // 2
+    result, fates = overlap_case(lanes, idle + 20, b_start, sync=(idle, counter))
+    assert fates == ["armed", "armed"]
+    assert [access.data for access in result.accesses][-2:] == [0, 2]
+    assert result.grants[-1].start_cycle == idle + 3 + b_start - counter
+    assert len(result.bursts) == 2
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_sync_back_under_the_running_burst_drops_a_grant(lanes):
+    # The same sync 100 cycles into A leaves A in the sequencer. B is compared with A's start
+    # value, which lies 2^17 after B's start.
+    counter = A_COUNTER + 100 - 0x20000
+    result, fates = overlap_case(lanes, A_CYCLE + 120, counter + 600, sync=(A_CYCLE + 100, counter))
+    assert fates == ["armed", "overlap"]
+    assert [access.data for access in result.accesses][-2:] == [1, 1]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+@pytest.mark.parametrize("ahead, fate", [((1 << 19) - 60, "overlap"), ((1 << 19) - 300, "armed")])
+def test_grant_almost_half_a_wrap_ahead(lanes, ahead, fate):
+    # B arrives 150 cycles into A. A start 2^19 - 60 cycles ahead of the counter lies 2^19 + 90
+    # cycles after A's start and reads as before it, while one 2^19 - 300 ahead does not.
+    result, fates = overlap_case(lanes, A_CYCLE + 150, A_COUNTER + 150 + ahead)
+    assert fates == ["armed", fate]
+    assert result.accesses[-2].data == int(fate == "overlap")
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_evaluation_as_the_burst_leaves_is_refused(lanes):
+    # A sync 40 cycles before A's last cycle puts B's start inside A's window, and B arrives as A
+    # leaves the sequencer, so its fate depends on the exact cycle of its evaluation.
+    last = A_CYCLE + a_cycles(lanes)
+    counter = last - 40 - 43 - 3000
+    with pytest.raises(model.AmbiguousCase, match="left the sequencer"):
+        overlap_case(lanes, last - 2, A_COUNTER + a_cycles(lanes) // 2, sync=(last - 40, counter))
