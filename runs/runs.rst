@@ -190,3 +190,15 @@ stage does not give.
      - -
      - 9,111.4
      - :doc:`synth-l8`
+   * - function-l8
+     - 9eec96c
+     - ``.ci/run`` in a clean clone, 835 s: both levels' bench, mutants and coverage,
+       the derivative's early run and size check; gate-level runs and the derivative's
+       goals
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`function-l8`
