@@ -121,7 +121,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 # is named by its damage.
 PLACE_DAMAGES = macro_overlap supply_open
 SDC_DAMAGES = sdc_unmatched sdc_unconstrained
-FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings
+FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings utilization
 
 define selftest
 	@mkdir -p $(SELFTEST)
@@ -129,6 +129,7 @@ define selftest
 		|| { tail -5 $(SELFTEST)/$*.damage.log; echo "$*: the damaged copy was not made"; exit 1; }
 	@case $* in \
 		settings) copy="CHECK_SETTINGS=$(SELFTEST)/settings.tcl" ;; \
+		utilization) copy="CHECK_FLOORPLAN_DB=$(SELFTEST)/utilization.odb" ;; \
 		sdc_*) copy="CHECK_SDC=$(SELFTEST)/$*.sdc CHECK_MODE=func" ;; \
 		*) copy="CHECK_PLACED_DB=$(SELFTEST)/$*.odb CHECK_MODE=func" ;; \
 	esac; \

@@ -287,8 +287,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - medium
      - The outline is sized as the release's was, from the synthesized cell area plus
        the macros at 54%, and frozen with the derivative's RTL.
-     - floorplan report of run ``synth-l8``; the die-area goal added at the
-       derivative's RTL freeze
+     - the floorplan check's band of 53.5% to 54.5% and its selftest ``utilization``
+       (run ``synth-l8``); the die-area goal added at the derivative's RTL freeze
    * - DR-14
      - A cell ceiling raised for the derivative (125,000 was proposed) would loosen a
        limit, where the release's 100,000 is twice the requirements' 50,000 and the

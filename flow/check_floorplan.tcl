@@ -3,7 +3,7 @@ source $out/1_synth.scopes.tcl
 
 # TARGETS
 set target_utilization 0.54
-set utilization_tolerance 0.01
+set utilization_tolerance 0.005                ;# 53.5% to 54.5% at the floorplan
 set target_aspect 4.0
 set target_orientations {
     u_pattern_x R0
@@ -84,7 +84,7 @@ foreach inst [$floorplan getInsts] {
 }
 set utilization [expr {$area / [box_area [$floorplan getCoreArea]]}]
 expect {abs($utilization - $target_utilization) <= $utilization_tolerance} \
-    [format "floorplan utilization %.4f, target %.2f within %.2f" $utilization $target_utilization $utilization_tolerance]
+    [format "floorplan utilization %.4f, target %.3f within %.3f" $utilization $target_utilization $utilization_tolerance]
 set floorplan_die [$floorplan getDieArea]
 set aspect [expr {double([box_width $floorplan_die]) / [box_height $floorplan_die]}]
 expect {abs($aspect - $target_aspect) <= 0.01 * $target_aspect} [format "die aspect %.3f, target %.1f" $aspect $target_aspect]

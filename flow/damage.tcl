@@ -35,6 +35,15 @@ switch $damage {
         write_text $copy.sdc [join $lines \n]
         exit
     }
+    utilization {
+        # The floorplan's core 1.5% wider, which puts the utilization near 53.1%
+        read_db $out/2_floorplan.odb
+        set core [[ord::get_db_block] getCoreArea]
+        set wider [expr {[$core xMax] + round(0.015 * ([$core xMax] - [$core xMin]))}]
+        [ord::get_db_block] setCoreArea [odb::new_Rect [$core xMin] [$core yMin] $wider [$core yMax]]
+        write_db $copy.odb
+        exit
+    }
 }
 
 read_db $out/3_place.odb

@@ -157,13 +157,17 @@ netlist, and its two damaged copies failed. The seven floorplan and placement
 selftests each failed their check on the damaged input, after ``flow/damage.tcl`` was
 made to find the synchronizer flop of ``chain_end`` under any top.
 
+The floorplan check allowed the utilization 1% either side of 54% in this run, wider
+than the 53.5% to 54.5% that the derivative's outline must meet. It now allows 0.5%, and
+both levels pass it on their placed databases (0.5391 and 0.5382). Its new selftest
+``utilization`` widens the floorplan's core by 1.5% and fails the check at both levels
+(0.5312 and 0.5302), which the old band would have passed.
+
 Not checked
 -----------
 
 * The slices' columns: no placement region holds them yet, and no check measures the
   share of each slice's registers inside its column.
-* The floorplan check allows the utilization 1% either side of 54%, wider than the 53.5%
-  to 54.5% that the derivative's outline must meet. The measured 53.8% lies inside both.
 * The placement's path groups name every unit ``utx.*``, because a unit is read from the
   first two ``u_`` parts of a path, and the derivative's paths begin with ``u_utx``. No
   endpoint was under zero slack, so the report was empty anyway.
