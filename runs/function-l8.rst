@@ -106,6 +106,7 @@ Repeat at dbc1480
 ``.ci/run`` passed again in a clean clone of commit dbc1480, which adds the reset
 simulation of the derivative on its RTL and synthesized netlist and of the release on its
 RTL, and the floorplan check's band of 53.5% to 54.5% with its selftest. It took 889 s.
-Every figure above came out the same, and the release's synthesized netlist again had
+The bench, mutant and coverage figures came out the same, the simulation times within
+0.15 s (1.7 and 2.0 s), and the release's synthesized netlist again had
 the checksum 18b20dacaf92a0de5550cfd23e1d4155.
 
