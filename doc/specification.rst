@@ -58,7 +58,8 @@ Lanes                    Symbol rate          Source
 The block therefore sends 3.1875 GBd per polarization and not the 4.25 GBd of the rate
 item. The lane-count item accepts 6 to 10 lanes with the rate following from the count,
 and the sign-off goal is written per lane (at least 531.25 MBd a lane), so 6 lanes meet
-it. The DAC port is 192 bits wide.
+it. The DAC port is 192 bits wide. The 8-lane derivative ``quercus_utx_l8`` sends the
+4.25 GBd of the rate item on a 256-bit DAC port (`8-lane derivative`_).
 
 Burst structure
 ---------------
