@@ -101,3 +101,10 @@ max = 8
 [[goal]]
 figure = "bench_start_latency_cycles"
 max = 14
+
+# Outline fixed at the derivative's RTL freeze: the 286.20 by 71.55 um die that the 8-lane
+# synthesized area and the macros give at 54% starting utilization in a 4:1 die
+[[goal]]
+figure = "die_area_um2"
+min = 20477
+max = 20478
