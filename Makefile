@@ -121,7 +121,8 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 # is named by its damage.
 PLACE_DAMAGES = macro_overlap supply_open
 SDC_DAMAGES = sdc_unmatched sdc_unconstrained
-FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings utilization
+FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings utilization \
+	$(if $(filter quercus_utx_l8,$(DESIGN)),slice_column)
 
 define selftest
 	@mkdir -p $(SELFTEST)
@@ -204,18 +205,19 @@ check-final: $(FLOW_BUILD)/6_final.odb
 	CHECK_PLACED_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 check-final-selftest: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p build/selftest_final
-	@echo "set slvt_limit 0.001" > build/selftest_final/settings.tcl
-	@CHECK_FINAL_DB=$(FLOW_BUILD)/6_final.odb DAMAGED_DB=build/selftest_final/pins.odb \
-		$(OPENROAD_RUN) flow/damage_final.tcl > build/selftest_final/damage.log 2>&1
-	@if CHECK_FINAL_DB=build/selftest_final/pins.odb CHECK_SETTINGS=build/selftest_final/settings.tcl \
-		$(OPENROAD_RUN) flow/check_final.tcl > build/selftest_final/check.log 2>&1; then \
+	@mkdir -p build/selftest_final/$(DESIGN)
+	@echo "set slvt_limit 0.001" > build/selftest_final/$(DESIGN)/settings.tcl
+	@CHECK_FINAL_DB=$(FLOW_BUILD)/6_final.odb DAMAGED_DB=build/selftest_final/$(DESIGN)/pins.odb \
+		$(OPENROAD_RUN) flow/damage_final.tcl > build/selftest_final/$(DESIGN)/damage.log 2>&1
+	@if CHECK_FINAL_DB=build/selftest_final/$(DESIGN)/pins.odb CHECK_SETTINGS=build/selftest_final/$(DESIGN)/settings.tcl \
+		$(OPENROAD_RUN) flow/check_final.tcl > build/selftest_final/$(DESIGN)/check.log 2>&1; then \
 		echo "check-final passed a damaged database"; exit 1; fi
-	@grep -q "FAIL  SLVT share" build/selftest_final/check.log && grep -q "FAIL  north edge" build/selftest_final/check.log \
+	@grep -q "FAIL  SLVT share" build/selftest_final/$(DESIGN)/check.log && grep -q "FAIL  north edge" build/selftest_final/$(DESIGN)/check.log \
 		|| { echo "check-final failed, but not on the damage"; exit 1; }
 	@echo "check-final failed on the damaged database and settings, as it must"
 
 include flow/backend.mk
+include flow/eco.mk
 include tests/checks.mk
 include tb/assert.mk
 include flow/clock.mk
@@ -229,7 +231,8 @@ include flow/pictures.mk
 # sign-off run compares it with the committed one, so this rule follows the included files.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
-	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture
+	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture check-eco \
+	check-eco-selftest
 signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \

@@ -251,6 +251,34 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - ``grants`` at both lane counts, which fails with cases from the old rule (895
        checks at 6 lanes, 671 at 8) and passes with the new; the model's tests at both
        lane counts
+   * - L-13
+     - The release's placer left slices 0, 1, 2 and 4 in two patches each and part of
+       slice 1 under the cluster, so some DAC outputs travelled up to 100 um to their
+       pins. Timing was met, but nothing held a slice to the floorplan's column.
+     - medium
+     - In the derivative each slice is held in a column over its 32 DAC pins by a
+       placement region during global placement. Synthesis names the slices' cells so
+       that the flow finds them in the flat netlist, the DAC pins are spread under the
+       columns, and the scan chains walk the columns. The floorplan check reports the
+       share of each slice's registers inside its column and holds it to 95%. The
+       release keeps its placement.
+     - ``check-floorplan`` on the derivative's placed and final databases and its
+       selftest ``slice_column`` (slice 0's column moved off its pins and registers);
+       run ``place-l8``
+   * - L-14
+     - The ECO stage compared a leaf's fanout limit with the sinks that the leaf had
+       before any move and never looked at the slew that the moves caused, so twelve
+       registers went to one leaf in run ``eco-exercise`` (6 to 18 sinks, clock-pin slew
+       38.5 ps at TT).
+     - medium
+     - Each move is made on the netlist at once and kept only if the receiving leaf,
+       with every register moved onto it so far, stays within 32 sinks and 30 ps of
+       clock-pin slew at SS on placement parasitics. Otherwise the next nearer leaf is
+       tried. On the case of ``eco-exercise`` the stage then moves 23 registers, and the
+       crowded leaf takes 8 and reads 29.9 ps against 35.7 ps on the same estimate. The
+       release's stage moved nothing, and its ECO database keeps its checksum.
+     - ``check-eco`` and its selftest ``eco_crowded`` (the moves as the stage made them
+       before, twelve onto one leaf), on both levels
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so

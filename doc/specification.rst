@@ -665,6 +665,23 @@ in its column by a placement region, and the floorplan check reports for each sl
 share of its registers inside its column. Clock and repair buffers join no region, so
 the columns leave channels for them.
 
+The slices west of the cluster share the core from a 5.4 um strip at the west end to the
+cluster's halo, and those east of it the core from the halo to the east end. Each column is
+its slice's share less 0.5 um on either side, over the full core height: 24.52 um wide in
+the west and 25.81 um in the east, by 69.39 um. The 1 um channels between the columns, the
+west end and the spine take no slice cell in global placement. The west end holds the
+configuration domain and the frequency input flops beside their pins, as in the release.
+The slice's 32 DAC pins are spread under its column alone. Synthesis names every cell of a slice under the slice's instance path
+(``u_utx.g_slice[3].u_slice.cell_1234``), so that the flow finds the slice's cells in the
+flat netlist. Only the names differ from an unnamed synthesis, and the release keeps its
+unnamed netlist.
+
+The regions hold the slices during global placement only. The legalizer keeps every
+cell outside a region's group out of the region, the repair and clock buffers among them,
+so the regions are removed again before repair, and legalization then moves the slices'
+cells by a few sites at most. The columns stay on the block as a property, from which the
+scan stitch and the floorplan check read them.
+
 The ramp macro's grid reaches the supply only through the M9 straps that cross it. On the
 wider outline the macro, centred under the channel, fell between two VSS straps and its
 VSS pins were left open, so the derivative's floorplan moves it 10.8 um west, one pitch
@@ -691,4 +708,6 @@ Scan
 
 The derivative has the same 16 chains. In the first placement the 15 core chains hold
 477 flops each, 7,155 in all, and chain 15 holds the configuration domain's 92. The
-chains are stitched by location, and within a slice where the slice regions allow.
+core chains walk the columns from west to east in 2 um strips of rows, with the spine's
+flops between slices 3 and 4, and the walk is cut into 15 chains of equal length, so that a
+chain keeps to one or two slices.

@@ -5,17 +5,20 @@ ROUTE_THREADS ?= 8
 export ROUTE_THREADS
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-BACKEND_COMMON = $(OPENROAD_COMMON) flow/lib/corners.tcl flow/constraints/quercus_utx_func.sdc
+BACKEND_COMMON = $(OPENROAD_COMMON) flow/lib/corners.tcl $(FUNC_SDC)
+# A derivative's stage settings source its base level's.
+BASE_SETTINGS = $(foreach script,$(1),$(BASE_FLOW:%=%/$(script).tcl))
 
-CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/cts.tcl
+CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/cts.tcl $(call BASE_SETTINGS,cts)
 GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(BACKEND_COMMON) flow/lib/global_route.tcl \
-	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl
-ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl
+	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,cts route)
+ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl \
+	$(call BASE_SETTINGS,route)
 ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
-	flow/$(DESIGN)/route.tcl
+	flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,eco cts route)
 FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \
-	flow/constraints/quercus_utx_func.sdc
+	$(FUNC_SDC)
 VIEW_CORNERS = ss tt ff
 GDS_CELLS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

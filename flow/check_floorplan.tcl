@@ -19,6 +19,7 @@ set pin_sides {
     {^(freq_|cfg_|clk_cfg$|rst_|scan_|test_mode$)} west
 }
 set target_core_chains 15
+set target_column_share 0.95                   ;# of a slice's registers inside its column
 set top_signal_layer M7
 
 # Another database and settings can be given for the self-test.
@@ -203,6 +204,68 @@ foreach bterm [$block getBTerms] {
 expect {[llength $unmatched] == 0} "every signal port has a planned side [lrange $unmatched 0 9]"
 expect {[llength $wrong] == 0} "[llength $wrong] ports off their planned side [lrange $wrong 0 9]"
 expect {[llength $high] == 0} "[llength $high] ports above $top_signal_layer [lrange $high 0 9]"
+
+# SLICE COLUMNS
+# A level with slice columns keeps them on the block. Every DAC pin of a slice stands under its
+# column, and the column holds the given share of the slice's registers.
+if {[info exists column_channel]} {
+    set columns [odb::dbStringProperty_find $block slice_columns]
+    expect {$columns ne "NULL"} "slice columns kept on the block"
+    set column_boxes {}
+    if {$columns ne "NULL"} {
+        foreach {slice x_min y_min x_max y_max} [$columns getValue] {
+            dict set column_boxes $slice [list $x_min $y_min $x_max $y_max]
+        }
+    }
+    set pins {}
+    set pins_under {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^dac_\w+\[(\d+)\]$} [$bterm getName] -> bit]} {
+            continue
+        }
+        set slice [expr {$bit / 8}]
+        dict incr pins $slice
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[dict exists $column_boxes $slice]} {
+            lassign [dict get $column_boxes $slice] x_min y_min x_max y_max
+            if {$x >= $x_min && $x <= $x_max} {
+                dict incr pins_under $slice
+            }
+        }
+    }
+    set registers {}
+    set registers_inside {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+            || ![regexp {g_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> slice]} {
+            continue
+        }
+        dict incr registers $slice
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[dict exists $column_boxes $slice]} {
+            lassign [dict get $column_boxes $slice] x_min y_min x_max y_max
+            if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                dict incr registers_inside $slice
+            }
+        }
+    }
+    expect {[dict size $registers] > 0 && [dict size $registers] == [dict size $pins]} \
+        "[dict size $registers] slices with registers, [dict size $pins] with DAC pins"
+    foreach slice [lsort -integer [dict keys $pins]] {
+        set under [expr {[dict exists $pins_under $slice] ? [dict get $pins_under $slice] : 0}]
+        expect {$under == [dict get $pins $slice]} \
+            "slice $slice: $under of [dict get $pins $slice] DAC pins under its column"
+    }
+    foreach slice [lsort -integer [dict keys $registers]] {
+        set inside [expr {[dict exists $registers_inside $slice] ? [dict get $registers_inside $slice] : 0}]
+        set share [expr {double($inside) / [dict get $registers $slice]}]
+        expect {$share >= $target_column_share} [format "slice %d: %d of %d registers (%.1f%%) inside its column, target %.0f%%" \
+            $slice $inside [dict get $registers $slice] [expr {100.0 * $share}] [expr {100.0 * $target_column_share}]]
+    }
+}
 
 # SCAN CHAINS
 # A chain is traced from its scan input through buffers to each flop's SI, and from each QN on.

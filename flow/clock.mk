@@ -5,7 +5,7 @@
 
 CLOCK_CORNERS = ss tt ff
 CLOCK_REPORTS ?= $(FLOW_BUILD)/reports
-CLOCK_SELFTEST = build/selftest_clock
+CLOCK_SELFTEST = build/selftest_clock/$(DESIGN)
 CLOCK_TABLES = $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_REPORTS)/clock_figures_$(corner).csv)
 
 .PHONY: clock-figures clock-figures-selftest
@@ -45,10 +45,10 @@ clock-figures:
 # at 0 and reaches its sinks without an arrival. Both must fail with their own message.
 clock-figures-selftest:
 	@mkdir -p $(CLOCK_SELFTEST)
-	@grep -v '^create_clock -name clk_cfg ' flow/constraints/$(DESIGN)_func.sdc > $(CLOCK_SELFTEST)/no_clock.sdc
-	@{ cat flow/constraints/$(DESIGN)_func.sdc; echo 'set_case_analysis 0 [get_ports clk_cfg]'; } \
+	@grep -v '^create_clock -name clk_cfg ' $(FUNC_SDC) > $(CLOCK_SELFTEST)/no_clock.sdc
+	@{ cat $(FUNC_SDC); echo 'set_case_analysis 0 [get_ports clk_cfg]'; } \
 		> $(CLOCK_SELFTEST)/stopped.sdc
-	@if cmp -s flow/constraints/$(DESIGN)_func.sdc $(CLOCK_SELFTEST)/no_clock.sdc; then \
+	@if cmp -s $(FUNC_SDC) $(CLOCK_SELFTEST)/no_clock.sdc; then \
 		echo "no create_clock for clk_cfg to remove"; exit 1; fi
 	@for case in "no_clock:clock arg 'clk_cfg' clock not found" \
 			"stopped:^FAIL  an arrival of clk_cfg alone at every sink"; do \

@@ -137,6 +137,19 @@ switch $damage {
         }
         [$first findITerm SI] connect $out_of_last
     }
+    slice_column {
+        # Slice 0's column moved east by its own width, off its pins and its registers
+        set columns [odb::dbStringProperty_find $block slice_columns]
+        set moved {}
+        foreach {slice x_min y_min x_max y_max} [$columns getValue] {
+            if {$slice == 0} {
+                set width [expr {$x_max - $x_min}]
+                lassign [list [expr {$x_min + $width}] [expr {$x_max + $width}]] x_min x_max
+            }
+            lappend moved $slice $x_min $y_min $x_max $y_max
+        }
+        $columns setValue $moved
+    }
     default {
         error "unknown damage $damage"
     }

@@ -1,7 +1,9 @@
 # HAND-OFF
 
 HANDOFF ?= build/handoff
-HANDOFF_SELFTEST ?= build/handoff_selftest
+HANDOFF_SELFTEST ?= build/handoff_selftest/$(DESIGN)
+# A derivative's pin order is its base level's.
+PIN_ORDER_SOURCE = $(firstword $(BASE_FLOW:%=%/pin_order.tcl) flow/$(DESIGN)/pin_order.tcl)
 PIN_TABLE = $(HANDOFF)/$(DESIGN)_pins.csv
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _physical.v .spef \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc) _pins.csv)
@@ -48,14 +50,14 @@ $(HANDOFF)/$(DESIGN)_physical.v: $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) fl
 	$(call run_handoff,HANDOFF_NETLIST=$@ $(OPENROAD_RUN) flow/lib/handoff_netlist.tcl,netlist)
 
 # CONSTRAINTS BY MODE
-$(HANDOFF)/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef \
+$(HANDOFF)/$(DESIGN)_%.sdc: flow/constraints/$(BASE_LEVEL)_%.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef \
 		$(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/handoff_sdc.tcl
 	$(call run_handoff,HANDOFF_MODE=$* HANDOFF_SDC=$@ $(OPENROAD_RUN) flow/lib/handoff_sdc.tcl,sdc_$*)
 
 # PIN TABLE
 pin-table: $(PIN_TABLE)
 
-$(PIN_TABLE): $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) flow/$(DESIGN)/pin_order.tcl flow/lib/pins.tcl \
+$(PIN_TABLE): $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) flow/$(DESIGN)/pin_order.tcl $(PIN_ORDER_SOURCE) flow/lib/pins.tcl \
 		flow/lib/pin_table.tcl
 	$(call run_handoff,PIN_TABLE=$@ $(OPENROAD_RUN) flow/lib/pin_table.tcl,pin_table)
 	@tail -1 $(HANDOFF)/logs/pin_table.log
@@ -65,8 +67,8 @@ $(PIN_TABLE): $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) flow/$(DESIGN)/pin_or
 pin-table-selftest: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@rm -f $(HANDOFF_SELFTEST)/pins.csv
-	@sed 's/grant_valid grant_ready/grant_ready grant_valid/' flow/$(DESIGN)/pin_order.tcl > $(HANDOFF_SELFTEST)/pin_order.tcl
-	@if cmp -s flow/$(DESIGN)/pin_order.tcl $(HANDOFF_SELFTEST)/pin_order.tcl; then \
+	@sed 's/grant_valid grant_ready/grant_ready grant_valid/' $(PIN_ORDER_SOURCE) > $(HANDOFF_SELFTEST)/pin_order.tcl
+	@if cmp -s $(PIN_ORDER_SOURCE) $(HANDOFF_SELFTEST)/pin_order.tcl; then \
 		echo "the pin order has no 'grant_valid grant_ready' to swap"; exit 1; fi
 	@if PIN_ORDER=$(HANDOFF_SELFTEST)/pin_order.tcl PIN_TABLE=$(HANDOFF_SELFTEST)/pins.csv \
 		$(OPENROAD_RUN) flow/lib/pin_table.tcl > $(HANDOFF_SELFTEST)/pin_table.log 2>&1; then \

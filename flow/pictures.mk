@@ -3,6 +3,7 @@
 # checked-out commit, and must name another run when the database or sign-off folder comes from one.
 
 PICTURES = build/pictures
+PICTURE_OUT = $(PICTURES)/$(DESIGN)
 PICTURE_DB ?= $(FLOW_BUILD)/6_final.odb
 IR_SIGNOFF ?= build/signoff/$(DESIGN)
 PICTURE_RUN ?= signoff-$(shell git rev-parse --short=7 HEAD)
@@ -19,26 +20,27 @@ $(PICTURES)/venv/packages.txt: FORCE
 	fi
 
 # The database is read and never made here, so that drawing a picture cannot start a flow stage.
-$(PICTURES)/units.tsv: flow/unit_dump.tcl FORCE
+$(PICTURE_OUT)/units.tsv: flow/unit_dump.tcl FORCE
+	@mkdir -p $(PICTURE_OUT)
 	@test -f $(PICTURE_DB) || { echo "no $(PICTURE_DB): the flow has not reached its final database"; exit 1; }
 	@if [ ! -f $@ -o $(PICTURE_DB) -nt $@ -o flow/unit_dump.tcl -nt $@ -o "$$(cat $@.source 2>/dev/null)" != "$(PICTURE_DB)" ]; then \
-		UNIT_DB=$(PICTURE_DB) UNIT_DUMP=$@.tmp $(OPENROAD_RUN) flow/unit_dump.tcl > $(PICTURES)/unit_dump.log 2>&1 \
+		UNIT_DB=$(PICTURE_DB) UNIT_DUMP=$@.tmp $(OPENROAD_RUN) flow/unit_dump.tcl > $(PICTURE_OUT)/unit_dump.log 2>&1 \
 		&& mv $@.tmp $@ && echo "$(PICTURE_DB)" > $@.source \
-		|| { tail -5 $(PICTURES)/unit_dump.log; echo "unit dump of $(PICTURE_DB) failed"; exit 1; }; \
+		|| { tail -5 $(PICTURE_OUT)/unit_dump.log; echo "unit dump of $(PICTURE_DB) failed"; exit 1; }; \
 	fi
 
-ir-map: $(PICTURES)/venv/packages.txt $(PICTURES)/units.tsv
-	$(PICTURE_PYTHON) flow/ir_map.py --signoff $(IR_SIGNOFF) --units $(PICTURES)/units.tsv --run $(PICTURE_RUN) \
-		--png $(PICTURES)/ir_drop.png --summary $(PICTURES)/ir_drop.txt
+ir-map: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv
+	$(PICTURE_PYTHON) flow/ir_map.py --signoff $(IR_SIGNOFF) --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) \
+		--png $(PICTURE_OUT)/ir_drop.png --summary $(PICTURE_OUT)/ir_drop.txt
 
-unit-picture: $(PICTURES)/venv/packages.txt $(PICTURES)/units.tsv
-	$(PICTURE_PYTHON) flow/unit_picture.py --units $(PICTURES)/units.tsv --run $(PICTURE_RUN) --png $(PICTURES)/units.png
+unit-picture: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv
+	$(PICTURE_PYTHON) flow/unit_picture.py --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) --png $(PICTURE_OUT)/units.png
 
 # Each damaged copy of the VDD voltage file must stop the map with its own message. The other
 # inputs of a copy are links to the run's own files.
-IR_SELFTEST = $(PICTURES)/selftest
+IR_SELFTEST = $(PICTURE_OUT)/selftest
 
-ir-map-selftest: $(PICTURES)/venv/packages.txt $(PICTURES)/units.tsv
+ir-map-selftest: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv
 	@for damage in truncated garbled column empty; do \
 		copy=$(IR_SELFTEST)/$$damage; \
 		rm -rf $$copy; mkdir -p $$copy/ir $$copy/power; \
@@ -51,7 +53,7 @@ ir-map-selftest: $(PICTURES)/venv/packages.txt $(PICTURES)/units.tsv
 			column) sed '1s/Voltage/Volts/' $$source > $$target; expected="no column Voltage" ;; \
 			empty) : > $$target; expected="empty file" ;; \
 		esac; \
-		if $(PICTURE_PYTHON) flow/ir_map.py --signoff $$copy --units $(PICTURES)/units.tsv --run $$damage \
+		if $(PICTURE_PYTHON) flow/ir_map.py --signoff $$copy --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $$damage \
 			--png $$copy/ir_drop.png --summary $$copy/ir_drop.txt > $$copy/ir_map.log 2>&1; then \
 			echo "$$damage: the map passed a damaged voltage file"; exit 1; \
 		fi; \

@@ -15,7 +15,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # estimate, and one cluster of the routed design of commit ac0b9ab held a register 96 um from
 # the rest, whose clock pin then read 68.8 ps of slew at TT against sign-off's 60. Each register
 # clock pin farther than the reach from its leaf driver moves to the nearest leaf net of its own
-# branch (behind the same clock gate, or behind none), and both nets are routed again.
+# branch (behind the same clock gate, or behind none) that stays within the fanout and slew
+# limits with it, and both nets are routed again.
 #
 # A moved register launches earlier than before: in the first ECO run the register above then
 # missed hold by 12.3 ps at FF on its scan path. Paths from the moved registers get delay buffers
@@ -82,8 +83,34 @@ proc distance {a b} {
     ord::dbu_to_microns [expr {abs($xa - $xb) + abs($ya - $yb)}]
 }
 
-set reach [ord::microns_to_dbu $eco_leaf_reach]
+# Loads of a leaf net and the worst slew among them on the current parasitics, which is the SS
+# slew with both corners read.
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [leaf_sinks $net] {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# MOVES
+# Each move is made on the netlist at once and kept only if the receiving leaf, with every
+# register moved onto it so far, stays within both limits. Otherwise the next nearer leaf is
+# tried, because checking the leaves before the first move let twelve registers crowd one leaf.
+
 set moves {}
+set changes {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || ![is_register_clock $pin] || [set net [$pin getNet]] eq "NULL"} {
@@ -98,33 +125,67 @@ foreach inst [$block getInsts] {
     if {$away <= $eco_leaf_reach} {
         continue
     }
-    set best ""
+    set nearer {}
     foreach leaf [leaf_nets [branch_root $net]] {
-        if {$leaf eq $net || [llength [$leaf getITerms]] > $eco_leaf_fanout} {
-            continue
-        }
         set d [distance $here [centre [net_driver $leaf]]]
-        if {$best eq "" || $d < $best_distance} {
-            set best $leaf
-            set best_distance $d
+        if {$leaf ne $net && $d < $away} {
+            lappend nearer [list $d $leaf]
         }
     }
-    if {$best eq "" || $best_distance >= $away} {
-        lappend moves [format "%s %.1f um from %s, left: no nearer leaf" [$inst getName] $away [$net getName]]
+    set line [format "%s %.1f um from %s" [$inst getName] $away [$net getName]]
+    if {![llength $nearer]} {
+        lappend moves "$line, left: no nearer leaf"
         continue
     }
-    lappend moves [format "%s %.1f um from %s, moved to %s at %.1f um" \
-        [$inst getName] $away [$net getName] [$best getName] $best_distance]
-    lappend changes $pin $net $best
+
+    set refused {}
+    foreach candidate [lsort -real -index 0 $nearer] {
+        lassign $candidate d leaf
+        $pin disconnect
+        $pin connect $leaf
+        set sinks [llength [leaf_sinks $leaf]]
+        if {$sinks > $eco_leaf_fanout} {
+            lappend refused [format "%s %d sinks" [$leaf getName] $sinks]
+        } else {
+            estimate_parasitics -placement
+            set slew [leaf_slew $leaf]
+            if {$slew <= $eco_leaf_slew} {
+                break
+            }
+            lappend refused [format "%s %.1f ps" [$leaf getName] $slew]
+        }
+        $pin disconnect
+        $pin connect $net
+    }
+    if {[$pin getNet] eq $net} {
+        lappend moves "$line, left: every nearer leaf over the limits ([join $refused {, }])"
+        continue
+    }
+    lappend moves [format "%s, moved to %s at %.1f um, %d sinks, %.1f ps" $line [$leaf getName] $d $sinks $slew]
+    lappend changes $pin $net $leaf
 }
 
 set report [open $out/reports/5_eco.moves.txt w]
 puts $report [join $moves \n]
 close $report
 
+# A trial can stop here. ECO_PLAN_ONLY writes the planned connections, unrouted, to
+# 5_eco.plan.odb and ends the stage; the committed flow never sets it.
+if {[info exists ::env(ECO_PLAN_ONLY)] && $::env(ECO_PLAN_ONLY)} {
+    write_db $out/5_eco.plan.odb
+    exit
+}
+
+# The incremental router sees only the changes made after it starts, so the planned moves are
+# taken back here and made again below.
+foreach {pin old new} $changes {
+    $pin disconnect
+    $pin connect $old
+}
+
 set touched {}
 set hold_buffers {}
-if {[info exists changes]} {
+if {[llength $changes]} {
     remove_fillers
     global_route -start_incremental
     set moved {}
@@ -232,7 +293,7 @@ if {[file exists $out/reports/5_eco.drc.rpt] && [dict size $touched]} {
     }
     close $report
 }
-write_figures 5_eco [list eco_moves [expr {[info exists changes] ? [llength $changes] / 3 : 0}] \
+write_figures 5_eco [list eco_moves [expr {[llength $changes] / 3}] \
     eco_hold_buffers [llength $hold_buffers] router_violations $violations]
 
 save_stage 5_eco

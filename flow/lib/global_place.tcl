@@ -17,8 +17,42 @@ foreach flavour $repair_flavours_restricted {
 }
 set_dont_use $restricted
 
+# SLICE REGIONS
+# Where the floorplan has slice columns, each slice's cells are held in their column by a region
+# during global placement. The regions go again afterwards, because the legalizer keeps every
+# cell outside a region's group out of it, the repair and clock buffers among them.
+set columns [odb::dbStringProperty_find $block slice_columns]
+set regions {}
+if {$columns ne "NULL"} {
+    foreach {slice x_min y_min x_max y_max} [$columns getValue] {
+        set region [odb::dbRegion_create $block slice_$slice]
+        odb::dbBox_create $region $x_min $y_min $x_max $y_max
+        set group [odb::dbGroup_create $region slice_$slice]
+        set domain [odb::dbPowerDomain_create $block slice_$slice]
+        $domain setGroup $group
+        lappend regions $domain $group $region
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {NONE UNPLACED PLACED}} {
+            continue
+        }
+        if {[regexp {g_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> slice]} {
+            [$block findGroup slice_$slice] addInst $inst
+        }
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+
+foreach {domain group region} $regions {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbPowerDomain_destroy $domain
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 source flow/lib/stitch.tcl

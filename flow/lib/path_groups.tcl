@@ -1,13 +1,17 @@
 # The unit of a pin is its instance path without the lane index, down to the unit's own module
 # (g_slice[3].u_slice.u_rotator_x.acc -> slice.rotator_x). Ports and top-level registers are
-# named after themselves.
+# named after themselves, without the wrapper instance that holds the release's top in a derivative.
 proc path_unit {pin} {
     set name [get_full_name $pin]
     if {[$pin is_top_level_port]} {
         return "port [regsub {\[\d+\]$} $name {}]"
     }
+    set names [split [regsub -all {\\} $name {}] .]
+    if {[info exists ::top_wrapper] && [lindex $names 0] eq $::top_wrapper} {
+        set names [lrange $names 1 end]
+    }
     set parts {}
-    foreach part [split [regsub -all {\\} $name {}] .] {
+    foreach part $names {
         if {[string match u_* $part]} {
             lappend parts [string range $part 2 end]
         } elseif {![string match g_* $part]} {

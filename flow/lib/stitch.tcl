@@ -119,9 +119,69 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Flops in strips of rows from north to south, each strip walked the other way from the one
+# before it.
+proc strip_order {flops} {
+    global scan_strip
+    set strip [ord::microns_to_dbu $scan_strip]
+    set ranked {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend ranked [list [expr {$y / $strip}] $x $flop]
+    }
+    set order {}
+    set east 1
+    set strips [lsort -integer -decreasing -index 0 $ranked]
+    while {[llength $strips]} {
+        set row [lindex $strips 0 0]
+        set last [lsearch -integer -not -index 0 $strips $row]
+        if {$last < 0} {
+            set last [llength $strips]
+        }
+        foreach entry [lsort -integer -index 1 {*}[expr {$east ? {} : {-decreasing}}] [lrange $strips 0 $last-1]] {
+            lappend order [lindex $entry 2]
+        }
+        set strips [lrange $strips $last end]
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
 # CHAINS
 # The core chains take bands of equal flop count from north to south, the configuration domain
-# has the last chain to itself.
+# has the last chain to itself. Where the floorplan has slice columns, the core flops are walked
+# column by column from west to east instead, with the spine's flops between the west and the
+# east slices, and the walk is cut into chains of equal flop count, so that a chain keeps to one
+# or two slices.
+set columns [odb::dbStringProperty_find $block slice_columns]
+set walk {}
+if {$columns ne "NULL"} {
+    set bands {}
+    set spine {}
+    foreach flop $core_flops {
+        lassign [center $flop] x y
+        set band ""
+        foreach {slice x_min y_min x_max y_max} [$columns getValue] {
+            if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+                set band $slice
+            }
+        }
+        if {$band eq ""} {
+            lappend spine $flop
+        } else {
+            dict lappend bands $band $flop
+        }
+    }
+    set lanes [expr {[llength [$columns getValue]] / 5}]
+    for {set slice 0} {$slice < $lanes} {incr slice} {
+        if {$slice == $lanes / 2} {
+            lappend walk {*}[strip_order $spine]
+        }
+        if {[dict exists $bands $slice]} {
+            lappend walk {*}[strip_order [dict get $bands $slice]]
+        }
+    }
+}
 set ranked {}
 foreach flop $core_flops {
     lappend ranked [list [lindex [center $flop] 1] $flop]
@@ -131,6 +191,10 @@ set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$chain * [llength $ranked] / $core_chains}]
     set last [expr {($chain + 1) * [llength $ranked] / $core_chains - 1}]
+    if {[llength $walk]} {
+        lappend chains [end_outside_synchronizers [lrange $walk $first $last]]
+        continue
+    }
     set band {}
     foreach entry [lrange $ranked $first $last] {
         lappend band [lindex $entry 1]

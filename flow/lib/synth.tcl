@@ -23,6 +23,7 @@ hierarchy -check -top $design
 # ABC maps every slice on its own, which left the slices more slack at placement than a flat
 # mapping.
 set kept {}
+set slice_instances {}
 foreach module [split [string trim [tee -q -s result.string select -list-mod *]] \n] {
     set definition [lindex [split $module \$] 0]
     if {$definition in $keep_modules} {
@@ -31,6 +32,7 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod *]]
     }
     if {$definition in $slice_modules} {
         setattr -mod -set keep_hierarchy 1 $module
+        lappend slice_instances $module
     }
 }
 
@@ -73,6 +75,16 @@ opt_clean -purge
 # TIES AND PORTS
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $port_buffer A Y
+# A level whose floorplan holds each slice in a placement region names every cell of a slice,
+# so that the cell keeps its slice's instance path through flattening and the flow finds it by
+# name (u_utx.g_slice[3].u_slice.cell_1234). Only the names change.
+if {[info exists name_slice_cells] && $name_slice_cells} {
+    foreach module $slice_instances {
+        yosys cd $module
+        yosys rename -enumerate -pattern cell_% t:*
+        yosys cd ..
+    }
+}
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge

@@ -26,3 +26,41 @@ if {![supplied $ramp]} {
         error "no M9 strap of each supply net crosses [$ramp getName]"
     }
 }
+
+# SLICE COLUMNS
+# The slices west of the cluster share the core from the west end on, and those east of it the
+# core from the cluster on. Each column is its slice's share less half a channel on either side,
+# over the full core height. The channels are left to the clock and repair buffers and to the
+# spine's own cells, and the west end to the configuration domain and the frequency input flops,
+# beside their pins. The columns are kept on the block, for the regions of global placement, the
+# scan stitch and the floorplan check.
+proc on_site {x} {
+    global core_left site_width
+    expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}
+}
+
+set columns {}
+for {set slice 0} {$slice < $lanes} {incr slice} {
+    if {$slice < $west_lanes} {
+        set share [expr {($cluster_left - $macro_halo - $core_left - $west_end) / double($west_lanes)}]
+        set from [expr {$core_left + $west_end + $slice * $share}]
+        set to [expr {$from + $share}]
+    } else {
+        set from [expr {$cluster_right + $macro_halo + ($slice - $west_lanes) * $east_slices}]
+        set to [expr {$from + $east_slices}]
+    }
+    set left [on_site [expr {$from + $column_channel / 2.0}]]
+    set right [on_site [expr {$to - $column_channel / 2.0}]]
+    lappend columns $slice [ord::microns_to_dbu $left] [ord::microns_to_dbu $core_bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu $core_top]
+
+    # The slice's DAC pins stand under its column, not under the channels beside it.
+    set pins {}
+    foreach pin $south {
+        if {[regexp {^dac_\w+\[(\d+)\]$} $pin -> bit] && $bit / 8 == $slice} {
+            lappend pins $pin
+        }
+    }
+    place_span $pins south $pin_layer_south $left $right
+}
+odb::dbStringProperty_create $block slice_columns $columns
