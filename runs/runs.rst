@@ -202,3 +202,23 @@ stage does not give.
      - -
      - -
      - :doc:`function-l8`
+   * - place-l8
+     - 7e03463
+     - global route (stopped, overflow)
+     - +10.6 (clock tree)
+     - 0
+     - +15.1 (FF)
+     - 3,394 after 3 iterations
+     - -
+     - 9,639.1
+     - :doc:`place-l8`
+   * - drc-draws
+     - 7a203b4
+     - DRC on seeds 0 to 6 of the release's GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 outside the stock rules
+     - -
+     - :doc:`drc-draws`
