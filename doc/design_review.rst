@@ -279,6 +279,20 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        release's stage moved nothing, and its ECO database keeps its checksum.
      - ``check-eco`` and its selftest ``eco_crowded`` (the moves as the stage made them
        before, twelve onto one leaf), on both levels
+   * - L-15
+     - With the slice columns held in global placement, every other cell of the
+       derivative is kept to the spine, the 1 um channels and the west end. The
+       frequency input flops landed up to 170 um from their pins (-31.6 ps after the
+       clock tree), and the global route of the next placement did not converge, with
+       its overflow horizontal over ``u_pattern_x`` and ``u_fifo0``, where M6 alone runs
+       east-west, and in the spine. The 160 coefficient registers had followed their
+       write data to the west end, so their nets to the east slices crossed the cluster.
+     - high
+     - A 5.4 um west end holds the configuration domain and the frequency input flops
+       (+10.6 ps after the tree). Holding the coefficient registers in the spine made
+       placement (-69.1 ps) and congestion (5,122 against 3,394) worse and was not
+       kept. Open: the derivative does not yet route.
+     - run ``place-l8``
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so
