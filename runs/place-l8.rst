@@ -118,10 +118,12 @@ The layout does not yet route. Both runs keep every cell outside the slices to t
 spine, the 1 um channels and the west end during global placement, so the spine is
 packed and the nets between the two halves and the west end run east-west through the
 spine and over the cluster, whose macros leave M6 as the only horizontal layer above
-them. The next step is to measure the horizontal demand across the cluster by net
-class (coefficients, phases, symbols, register port, payload) and to give the spine room,
-for instance by ending the columns beside the cluster below its bottom edge, before
-another full run. Detailed routing was not started.
+them. The placer's target density is one figure for the whole die, so the raise from 0.62
+to 0.85 that the regions' utilization reading caused (run 2) packed the spine as densely
+as the columns. We have not separated this from the routes of the broadcasts. The next
+steps are to measure the horizontal demand across the cluster by net class
+(coefficients, phases, symbols, register port, payload), and to try a second, incremental
+global placement at 0.62 without the regions after the first, before another full run. Detailed routing was not started.
 
 Picture
 -------
