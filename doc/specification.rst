@@ -666,11 +666,17 @@ share of its registers inside its column. Clock and repair buffers join no regio
 the columns leave channels for them.
 
 The slices west of the cluster share the core from a 5.4 um strip at the west end to the
-cluster's halo, and those east of it the core from the halo to the east end. Each column is
-its slice's share less 0.5 um on either side, over the full core height: 24.52 um wide in
-the west and 25.81 um in the east, by 69.39 um. The 1 um channels between the columns, the
-west end and the spine take no slice cell in global placement. The west end holds the
+spine's west flank, and those east of it the core from the east flank to the east end. The
+flanks are 10 um strips of full core height beside the cluster's halo that belong to the spine:
+the spine's cells fill the core under the cluster and, without the flanks, spilled into the
+channels all over the die, where their nets crossed the cluster. Each column is its slice's
+share less 0.5 um on either side, over the full core height: 22.02 um wide in the west and
+23.31 um in the east, by 69.39 um. The 1 um channels between the columns, the west end, the
+flanks and the spine take no slice cell in global placement. The west end holds the
 configuration domain and the frequency input flops beside their pins, as in the release.
+The global placer counts a placement blockage as fixed area inside every region, so the
+macro channel's soft blockage stands aside during global placement. The scan enable reaches
+each column, the west end and the spine through a buffer of its own among its loads.
 The slice's 32 DAC pins are spread under its column alone. Synthesis names every cell of a slice under the slice's instance path
 (``u_utx.g_slice[3].u_slice.cell_1234``), so that the flow finds the slice's cells in the
 flat netlist. Only the names differ from an unnamed synthesis, and the release keeps its
@@ -708,6 +714,7 @@ Scan
 
 The derivative has the same 16 chains. In the first placement the 15 core chains hold
 477 flops each, 7,155 in all, and chain 15 holds the configuration domain's 92. The
-core chains walk the columns from west to east in 2 um strips of rows, with the spine's
-flops between slices 3 and 4, and the walk is cut into 15 chains of equal length, so that a
-chain keeps to one or two slices.
+core chains walk the core from west to east: each column in 2 um strips of rows, and the
+flops between two columns (the west end, the channels, and the spine between slices 3 and 4)
+in 2 um upright strips, so that the walk crosses the spine once. The walk is cut into 15
+chains of equal length, so that a chain keeps to one or two slices.

@@ -23,7 +23,17 @@ set_dont_use $restricted
 # cell outside a region's group out of it, the repair and clock buffers among them.
 set columns [odb::dbStringProperty_find $block slice_columns]
 set regions {}
+set blockages {}
 if {$columns ne "NULL"} {
+    # The global placer counts every placement blockage as fixed area inside each region: the soft
+    # blockage over the macro channel made every column read 665 um2 fuller than it was, and the
+    # placer raised the columns' target density to 0.87 to 0.95 (run place-l8-flanks). The
+    # blockages stand aside during global placement; the channel has no rows to place into.
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$blockage isSoft]]
+        odb::dbBlockage_destroy $blockage
+    }
     foreach {slice x_min y_min x_max y_max} [$columns getValue] {
         set region [odb::dbRegion_create $block slice_$slice]
         odb::dbBox_create $region $x_min $y_min $x_max $y_max
@@ -42,8 +52,54 @@ if {$columns ne "NULL"} {
     }
 }
 
+# SCAN ENABLE BY COLUMN
+# Where the floorplan has slice columns, the scan enable reaches each slice and the rest of the
+# core through a buffer of its own, which global placement puts among its loads (a slice's buffer
+# in its column), and repair builds each part's tree there. Left to
+# repair alone, the enable's tree of 7,000 loads spread its nets over the die: about 165 of them
+# crossed the cluster (run place-l8-flanks).
+if {$columns ne "NULL"} {
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set parts {}
+    foreach pin [$enable_net getITerms] {
+        set inst [$pin getInst]
+        if {![string match SDFH* [[$inst getMaster] getName]] || [[$pin getMTerm] getName] ne "SE"} {
+            continue
+        }
+        if {[regexp {g_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> slice]} {
+            set part slice_$slice
+        } else {
+            set part core
+        }
+        dict lappend parts $part $pin
+    }
+    set buffer_master [[ord::get_db] findMaster $port_buffer]
+    dict for {part pins} $parts {
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_$part]
+        set net [odb::dbNet_create $block scan_en_$part]
+        [$buffer findITerm A] connect $enable_net
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        set group [$block findGroup $part]
+        if {$group ne "NULL"} {
+            $group addInst $buffer
+        }
+    }
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# With slice regions, the buffers that the timing-driven iterations insert join no region, and
+# those among a slice's cells are then held by the top level's density inside a column: the
+# top level diverged (GPL-0305) once the scan enable's parts had been buffered there (run
+# place-l8-flanks). There the iterations keep no resizer change, and repair follows placement.
+set placement_args {}
+if {$columns ne "NULL"} {
+    lappend placement_args -keep_resize_below_overflow 0
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_args
 
 foreach {domain group region} $regions {
     foreach inst [$group getInsts] {
@@ -52,6 +108,13 @@ foreach {domain group region} $regions {
     odb::dbPowerDomain_destroy $domain
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
+}
+foreach entry $blockages {
+    lassign $entry x_min y_min x_max y_max soft
+    set blockage [odb::dbBlockage_create $block $x_min $y_min $x_max $y_max]
+    if {$soft} {
+        $blockage setSoft
+    }
 }
 
 # SCAN CHAINS

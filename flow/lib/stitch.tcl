@@ -147,35 +147,69 @@ proc strip_order {flops} {
     return $order
 }
 
+# Flops in upright strips from west to east, each strip walked the other way from the one before
+# it, for a stretch of core wider than it is tall.
+proc upright_order {flops} {
+    global scan_strip
+    set strip [ord::microns_to_dbu $scan_strip]
+    set ranked {}
+    foreach flop $flops {
+        lassign [center $flop] x y
+        lappend ranked [list [expr {$x / $strip}] $y $flop]
+    }
+    set order {}
+    set south 1
+    set strips [lsort -integer -index 0 $ranked]
+    while {[llength $strips]} {
+        set column [lindex $strips 0 0]
+        set last [lsearch -integer -not -index 0 $strips $column]
+        if {$last < 0} {
+            set last [llength $strips]
+        }
+        foreach entry [lsort -integer -index 1 {*}[expr {$south ? {-decreasing} : {}}] [lrange $strips 0 $last-1]] {
+            lappend order [lindex $entry 2]
+        }
+        set strips [lrange $strips $last end]
+        set south [expr {!$south}]
+    }
+    return $order
+}
+
 # CHAINS
 # The core chains take bands of equal flop count from north to south, the configuration domain
 # has the last chain to itself. Where the floorplan has slice columns, the core flops are walked
-# column by column from west to east instead, with the spine's flops between the west and the
-# east slices, and the walk is cut into chains of equal flop count, so that a chain keeps to one
-# or two slices.
+# from west to east instead: each column in strips of rows, and the flops between two columns
+# (the west end, the channels and the spine) in upright strips, so that the walk crosses the
+# spine once. The walk is cut into chains of equal flop count, so that a chain keeps to one or two
+# slices. Walked in strips of rows, the spine's flops had taken about 170 chain nets across the
+# middle of the cluster (run place-l8-flanks).
 set columns [odb::dbStringProperty_find $block slice_columns]
 set walk {}
 if {$columns ne "NULL"} {
     set bands {}
-    set spine {}
+    set gaps {}
     foreach flop $core_flops {
         lassign [center $flop] x y
         set band ""
+        set gap 0
         foreach {slice x_min y_min x_max y_max} [$columns getValue] {
             if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
                 set band $slice
             }
+            if {$x >= $x_max} {
+                incr gap
+            }
         }
         if {$band eq ""} {
-            lappend spine $flop
+            dict lappend gaps $gap $flop
         } else {
             dict lappend bands $band $flop
         }
     }
     set lanes [expr {[llength [$columns getValue]] / 5}]
-    for {set slice 0} {$slice < $lanes} {incr slice} {
-        if {$slice == $lanes / 2} {
-            lappend walk {*}[strip_order $spine]
+    for {set slice 0} {$slice <= $lanes} {incr slice} {
+        if {[dict exists $gaps $slice]} {
+            lappend walk {*}[upright_order [dict get $gaps $slice]]
         }
         if {[dict exists $bands $slice]} {
             lappend walk {*}[strip_order [dict get $bands $slice]]

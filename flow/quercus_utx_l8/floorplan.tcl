@@ -28,12 +28,14 @@ if {![supplied $ramp]} {
 }
 
 # SLICE COLUMNS
-# The slices west of the cluster share the core from the west end on, and those east of it the
-# core from the cluster on. Each column is its slice's share less half a channel on either side,
-# over the full core height. The channels are left to the clock and repair buffers and to the
-# spine's own cells, and the west end to the configuration domain and the frequency input flops,
-# beside their pins. The columns are kept on the block, for the regions of global placement, the
-# scan stitch and the floorplan check.
+# The slices west of the cluster share the core from the west end to the spine's west flank, and
+# those east of it the core from the east flank on. Each column is its slice's share less half a
+# channel on either side, over the full core height. The flanks, full-height strips beside the
+# cluster's halo, belong to the spine, whose cells fill the core under the cluster and would
+# otherwise spill into the channels all over the die (run place-l8-flanks). The channels are left
+# to the clock and repair buffers, and the west end to the configuration domain and the frequency
+# input flops, beside their pins. The columns are kept on the block, for the regions of global
+# placement, the scan stitch and the floorplan check.
 proc on_site {x} {
     global core_left site_width
     expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}
@@ -42,12 +44,13 @@ proc on_site {x} {
 set columns {}
 for {set slice 0} {$slice < $lanes} {incr slice} {
     if {$slice < $west_lanes} {
-        set share [expr {($cluster_left - $macro_halo - $core_left - $west_end) / double($west_lanes)}]
+        set share [expr {($cluster_left - $macro_halo - $spine_flank - $core_left - $west_end) / double($west_lanes)}]
         set from [expr {$core_left + $west_end + $slice * $share}]
         set to [expr {$from + $share}]
     } else {
-        set from [expr {$cluster_right + $macro_halo + ($slice - $west_lanes) * $east_slices}]
-        set to [expr {$from + $east_slices}]
+        set share [expr {($core_right - $cluster_right - $macro_halo - $spine_flank) / double($east_lanes)}]
+        set from [expr {$cluster_right + $macro_halo + $spine_flank + ($slice - $west_lanes) * $share}]
+        set to [expr {$from + $share}]
     }
     set left [on_site [expr {$from + $column_channel / 2.0}]]
     set right [on_site [expr {$to - $column_channel / 2.0}]]
