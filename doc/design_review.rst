@@ -291,8 +291,17 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - A 5.4 um west end holds the configuration domain and the frequency input flops
        (+10.6 ps after the tree). Holding the coefficient registers in the spine made
        placement (-69.1 ps) and congestion (5,122 against 3,394) worse and was not
-       kept. Open: the derivative does not yet route.
-     - run ``place-l8``
+       kept. A count of the nets across the cluster found 1,507 at its middle against
+       about 1,450 tracks: the scan enable's tree (164), the scan walk through the
+       spine in strips of rows (200), the coefficient registers (167), and spine cells
+       spilled into the channels all over the die. The placer also read each column
+       94% full (57% real), counting the macro channel's soft blockage in every
+       region. The spine now has a 10 um flank either side of the cluster, the
+       blockage stands aside in global placement, the scan enable has a buffer for
+       each slice and the rest, and the walk takes the spine in upright strips: 715
+       nets at the middle, no overflow after 5 iterations, +10.2 ps setup at SS on the
+       global routes. Open: the detailed route and sign-off.
+     - runs ``place-l8`` and ``place-l8-flanks``
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so

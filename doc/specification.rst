@@ -718,3 +718,13 @@ core chains walk the core from west to east: each column in 2 um strips of rows,
 flops between two columns (the west end, the channels, and the spine between slices 3 and 4)
 in 2 um upright strips, so that the walk crosses the spine once. The walk is cut into 15
 chains of equal length, so that a chain keeps to one or two slices.
+
+RTL freeze of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen from commit b953466 on, at the RTL of commit 0f7313f, the
+last that changed it: its placement met setup at SS by +51.1 ps with ideal clocks and its
+global route had no overflow (run ``place-l8-flanks``). The spare stage of the broadcasts
+stays where the release has it, since no broadcast from the spine needed a repeater. A
+later change to the RTL needs a reason from a report, a review or a failing test, and
+leaves the release's synthesized netlist unchanged.

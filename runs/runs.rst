@@ -212,6 +212,16 @@ stage does not give.
      - -
      - 9,639.1
      - :doc:`place-l8`
+   * - place-l8-flanks
+     - b953466
+     - global route
+     - +10.2 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0 after 5 iterations
+     - -
+     - 9,500.8
+     - :doc:`place-l8-flanks`
    * - drc-draws
      - 7a203b4
      - DRC on seeds 0 to 6 of the release's GDS
