@@ -233,6 +233,25 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
 	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture check-eco \
 	check-eco-selftest
+# With no level named, both levels are built and signed off side by side, each in a make of its
+# own, whose stages keep their own thread counts, with its log in build/signoff-LEVEL.log. The
+# target fails if either level fails.
+SIGNOFF_LEVELS = quercus_utx quercus_utx_l8
+ifeq ($(origin DESIGN),file)
+signoff:
+	@mkdir -p build; status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(MAKE) --no-print-directory DESIGN=$$level signoff > build/signoff-$$level.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	set -- $$pids; \
+	for level in $(SIGNOFF_LEVELS); do \
+		if wait $$1; then result=passed; else result=FAILED; status=1; fi; shift; \
+		echo "== $$level: sign-off and own checks $$result (build/signoff-$$level.log)"; \
+		grep -E "SIGNOFF|failed$$" build/signoff-$$level.log || true; \
+	done; \
+	exit $$status
+else
 signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
@@ -240,3 +259,4 @@ signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
 		$(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status
+endif
