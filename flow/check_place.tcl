@@ -33,6 +33,21 @@ for {set first 0} {$first < [llength $macros]} {incr first} {
 set legal [expr {![catch {check_placement -verbose} message]}]
 expect {$legal} "check_placement [expr {$legal ? {clean} : $message}]"
 
+# NAMES
+# A cell that shares its name with a net makes the written netlist declare one name twice, and
+# the sign-off's netlist reader, extraction and power stop on it (run route-l8).
+set nets {}
+foreach net [$block getNets] {
+    dict set nets [$net getName] 1
+}
+set shared {}
+foreach inst [$block getInsts] {
+    if {[dict exists $nets [$inst getName]]} {
+        lappend shared [$inst getName]
+    }
+}
+expect {[llength $shared] == 0} "[llength $shared] cells named as a net [lrange $shared 0 4]"
+
 # SUPPLIES
 set_parasitics
 set floating {}

@@ -75,7 +75,9 @@ if {$columns ne "NULL"} {
     }
     set buffer_master [[ord::get_db] findMaster $port_buffer]
     dict for {part pins} $parts {
-        set buffer [odb::dbInst_create $block $buffer_master scan_en_$part]
+        # A cell and a net of one name stop the written netlist from reading back (run
+        # route-l8), so the buffer and its net are named apart.
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_$part]
         set net [odb::dbNet_create $block scan_en_$part]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm Y] connect $net
