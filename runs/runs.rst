@@ -222,6 +222,16 @@ stage does not give.
      - -
      - 9,500.8
      - :doc:`place-l8-flanks`
+   * - route-l8
+     - b953466
+     - sign-off run (FAIL: a cell named as a net, hold at FF by 0.255 fs)
+     - +34.6 (sign-off)
+     - 0
+     - -0.0003 (FF)
+     - 0
+     - 0 (router), DRC pass on 47 windows
+     - 9,500.8
+     - :doc:`route-l8`
    * - drc-draws
      - 7a203b4
      - DRC on seeds 0 to 6 of the release's GDS
