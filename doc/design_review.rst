@@ -302,6 +302,26 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        nets at the middle, no overflow after 5 iterations, +10.2 ps setup at SS on the
        global routes. Open: the detailed route and sign-off.
      - runs ``place-l8`` and ``place-l8-flanks``
+   * - L-16
+     - The derivative's scan enable buffers carried the names of their nets. The final
+       netlist then declared ``scan_en_core`` as a wire and a cell: the sign-off's
+       netlist reader stopped, so ``rtl``, ``structure``, ``crossings``, ``equiv``,
+       ``power``, ``ir`` and the final gate-level runs did not run, and extraction lost
+       the nine nets.
+     - high
+     - The buffers are named ``scan_en_buffer_PART``. The placement check fails on any
+       cell named as a net; it failed on the placed database of run ``place-l8-flanks``
+       and passes on the release's.
+     - run ``route-l8``; ``check-place``
+   * - L-17
+     - On the derivative's first routed database the sign-off missed hold at FF by
+       0.255 fs on ``fec_data[11]`` to ``u_payload_fifo.hold_word[59]``, where the flow
+       read +7.0 ps: detailed routing and extraction took the whole 15 ps hold margin
+       of the repair on the global routes.
+     - medium
+     - The derivative's hold margin is 22 ps. Open until a sign-off run of the fixed
+       flow.
+     - run ``route-l8``
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so
