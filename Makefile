@@ -235,13 +235,15 @@ SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-f
 	check-eco-selftest
 # With no level named, both levels are built and signed off side by side, each in a make of its
 # own, whose stages keep their own thread counts, with its log in build/signoff-LEVEL.log. The
-# target fails if either level fails.
+# target fails if either level fails. The level's build folder, design JSON and RTL list are taken
+# out of the environment that this make exports, so that each level's make derives its own.
 SIGNOFF_LEVELS = quercus_utx quercus_utx_l8
 ifeq ($(origin DESIGN),file)
 signoff:
 	@mkdir -p build; status=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory DESIGN=$$level signoff > build/signoff-$$level.log 2>&1 & \
+		env -u DESIGN_JSON -u FLOW_BUILD -u RTL_FILES \
+			$(MAKE) --no-print-directory DESIGN=$$level signoff > build/signoff-$$level.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	set -- $$pids; \
