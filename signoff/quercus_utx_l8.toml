@@ -105,3 +105,10 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_en"
 modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# HAND-OFF
+# make pin-table must run before the sign-off run to build the table.
+
+[[rebuilt]]
+committed = "handoff/quercus_utx_l8_pins.csv"
+built = "build/handoff/quercus_utx_l8_pins.csv"
