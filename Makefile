@@ -230,20 +230,26 @@ include flow/pictures.mk
 # writes the run's figures to runs/signoff.csv. The pin table is built first, because the
 # sign-off run compares it with the committed one, so this rule follows the included files.
 SIGNOFF_ARGS ?=
+SIGNOFF_RECORD ?=
 SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
 	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture check-eco \
 	check-eco-selftest
 # With no level named, both levels are built and signed off side by side, each in a make of its
 # own, whose stages keep their own thread counts, with its log in build/signoff-LEVEL.log. The
-# target fails if either level fails. The level's build folder, design JSON and RTL list are taken
-# out of the environment that this make exports, so that each level's make derives its own.
+# target fails if either level fails. SIGNOFF_RECORD names the levels whose figures the run
+# records, so that one level can be recorded without the other. The level's build folder,
+# design JSON and RTL list are taken out of the environment that this make exports, so that
+# each level's make derives its own.
 SIGNOFF_LEVELS = quercus_utx quercus_utx_l8
 ifeq ($(origin DESIGN),file)
 signoff:
 	@mkdir -p build; status=0; pids=""; \
 	for level in $(SIGNOFF_LEVELS); do \
+		args="$(SIGNOFF_ARGS)"; \
+		case " $(SIGNOFF_RECORD) " in *" $$level "*) args="$$args --record";; esac; \
 		env -u DESIGN_JSON -u FLOW_BUILD -u RTL_FILES \
-			$(MAKE) --no-print-directory DESIGN=$$level signoff > build/signoff-$$level.log 2>&1 & \
+			$(MAKE) --no-print-directory DESIGN=$$level SIGNOFF_ARGS="$$args" signoff \
+			> build/signoff-$$level.log 2>&1 & \
 		pids="$$pids $$!"; \
 	done; \
 	set -- $$pids; \

@@ -1,6 +1,7 @@
 # HAND-OFF
 
-HANDOFF ?= build/handoff
+# The release's views go to build/handoff and a derivative's to a folder of its own below it.
+HANDOFF ?= $(if $(filter quercus_utx,$(DESIGN)),build/handoff,build/handoff/$(DESIGN))
 HANDOFF_SELFTEST ?= build/handoff_selftest/$(DESIGN)
 # A derivative's pin order is its base level's.
 PIN_ORDER_SOURCE = $(firstword $(BASE_FLOW:%=%/pin_order.tcl) flow/$(DESIGN)/pin_order.tcl)

@@ -111,4 +111,4 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[rebuilt]]
 committed = "handoff/quercus_utx_l8_pins.csv"
-built = "build/handoff/quercus_utx_l8_pins.csv"
+built = "build/handoff/quercus_utx_l8/quercus_utx_l8_pins.csv"
