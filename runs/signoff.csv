@@ -16,3 +16,19 @@ quercus_utx,symbol_rate_margin_mbd,0.597
 quercus_utx,synth_cells,48773
 quercus_utx,timed_endpoints,24742
 quercus_utx,wire_length_um,261129
+quercus_utx_l8,bench_lanes,8
+quercus_utx_l8,bench_start_latency_cycles,12
+quercus_utx_l8,bench_symbol_rate_mbd,4250.8
+quercus_utx_l8,cell_area_um2,9597.81
+quercus_utx_l8,core_area_um2,19709.5
+quercus_utx_l8,die_area_um2,20477.6
+quercus_utx_l8,excepted_endpoints,3676
+quercus_utx_l8,exceptions,16
+quercus_utx_l8,hold_slack_ns,0.010075
+quercus_utx_l8,max_delays_ns,10.941
+quercus_utx_l8,period_ns,0.941
+quercus_utx_l8,power_mw,49.1876
+quercus_utx_l8,setup_slack_ns,0.024651
+quercus_utx_l8,synth_cells,61612
+quercus_utx_l8,timed_endpoints,30234
+quercus_utx_l8,wire_length_um,355806
