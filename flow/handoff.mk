@@ -53,7 +53,7 @@ $(HANDOFF)/$(DESIGN)_physical.v: $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) fl
 # CONSTRAINTS BY MODE
 $(HANDOFF)/$(DESIGN)_%.sdc: flow/constraints/$(BASE_LEVEL)_%.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef \
 		$(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/handoff_sdc.tcl
-	$(call run_handoff,HANDOFF_MODE=$* HANDOFF_SDC=$@ $(OPENROAD_RUN) flow/lib/handoff_sdc.tcl,sdc_$*)
+	$(call run_handoff,HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_SDC_SOURCE=$< $(OPENROAD_RUN) flow/lib/handoff_sdc.tcl,sdc_$*)
 
 # PIN TABLE
 pin-table: $(PIN_TABLE)

@@ -12,5 +12,6 @@ foreach corner $corners {
 # mean clock arrival as the reference of every port budget. Read here with the final SPEF and
 # written back, they name that register in plain SDC that any timer can read.
 set ::clock_tree_built 1
-read_sdc flow/constraints/${design}_$mode.sdc
+# A derivative reads its base level's constraints, which make passes as the source.
+read_sdc $::env(HANDOFF_SDC_SOURCE)
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
