@@ -4,8 +4,9 @@ Quercus-UTX integration notes
 ``quercus_utx`` is the upstream burst transmitter of the ONU, a flat ASAP7 block with a
 1.0625 GHz core clock, a 125 MHz configuration clock, five fakeram SRAM macros and 6 lanes
 per polarization (3.1875 GBd). The chip takes it from release 1.0 (commit 7a203b4),
-whose views ``make handoff`` builds from the signed-off database. Every figure below
-names the run that gave it.
+whose views ``make handoff`` builds from the signed-off database; release 1.1 holds the
+same design. Every figure below names the run that gave it. The 8-lane derivative
+``quercus_utx_l8`` of release 1.1 has a section of its own at the end.
 
 Outline and placement
 ---------------------
@@ -290,3 +291,146 @@ The views are written into ``build/handoff`` and are not committed, the pin tabl
 The SDC files are read on the final database with its parasitics and written back as
 plain SDC, so they name the reference register of each port budget that the layout
 gave.
+
+8-lane derivative
+-----------------
+
+``quercus_utx_l8`` is the same RTL at 8 lanes per polarization (4.25 GBd) under a top of
+its own. The chip takes it from release 1.1 (section Release 1.1 of the README), whose views ``make handoff
+DESIGN=quercus_utx_l8`` builds into ``build/handoff/quercus_utx_l8`` from the signed-off
+database. Everything in the sections above holds for it too (clocks and modes, port
+budgets, resets, test mode, the grid's layers, pitch and widths, the SRAM macros and the
+checks that were not run), except what this section gives. Every figure names the run
+that gave it.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 286.20 by 71.55 um (20,477.61 um2) with the same 1.08 um core margin, a core of
+284.04 by 69.39 um. It is placed in R0 between the same neighbours. The block has 452
+signal pins: the DAC port is 256 bits wide (``dac_xi[63:0]``, ``dac_xq``, ``dac_yi`` and
+``dac_yq``), and every other port is the release's. The pin table
+``quercus_utx_l8_pins.csv`` is committed as ``handoff/quercus_utx_l8_pins.csv`` and held
+to the one built from the routed block by the sign-off run (run ``signoff-l8-ff9f415``).
+
+=====  =====  ======  ============================  =================================================
+Edge   Layer  Pins    Span (um)                     Order
+=====  =====  ======  ============================  =================================================
+north  M5     53      x 110.89 to 150.35            as in the release
+south  M5     257     x 7.31 to 284.27              west to east: for each slice ``k`` from 0 to 7,
+                                                    bits ``8k`` to ``8k+7`` of ``dac_xi``,
+                                                    ``dac_xq``, ``dac_yi`` and ``dac_yq``, with
+                                                    ``dac_burst`` between slices 3 and 4
+west   M4     142     y 70.24 to 1.31               as in the release
+east   none   0
+=====  =====  ======  ============================  =================================================
+
+``clk_core`` enters the north edge at x = 143.20 um, over the macro channel. Each slice's
+32 DAC pins are spread under its own column of the core, where placement holds the
+slice's cells:
+
+=====  ===================  =====  ===================
+Slice  DAC pins, x (um)     Slice  DAC pins, x (um)
+=====  ===================  =====  ===================
+0      7.31 to 28.67        4      188.70 to 211.31
+1      30.30 to 51.66       5      213.08 to 235.60
+2      53.34 to 74.65       6      237.37 to 259.98
+3      76.38 to 97.64       7      261.66 to 284.27
+=====  ===================  =====  ===================
+
+Macros
+~~~~~~
+
+The same five fakeram macros, in the same order, over the middle of the north edge:
+``u_utx.u_framer.u_pattern_x`` at x = 110.57 um, ``u_utx.u_payload_fifo.u_fifo0`` at
+118.98 um, ``u_utx.u_payload_fifo.u_fifo1`` at 150.74 um and ``u_utx.u_framer.u_pattern_y``
+at 167.51 um, each 42 um tall and flush with the north core edge, and the ramp macro
+``u_utx.u_framer.u_ramp`` at (125.01, 11.76) um, 10.8 um west of the channel's centre
+so that an M9 strap of each supply crosses it. Every flat name carries the ``u_utx.``
+prefix of the derivative's top. Their views are the kit's, with the estimates that the
+release's section SRAM macros lists: one typical Liberty view, no layout, 10% derate in
+place of slow and fast views, and 4.99 mW a macro in power and drop. The SRAM paths'
+figures below are estimates for that reason (hold at FF +10.1 ps on
+``u_utx.acc_wdata[3]`` into ``u_pattern_x``, run ``signoff-l8-ff9f415``).
+
+Power grid
+~~~~~~~~~~
+
+Each net has 13 vertical M9 straps, 1.6 um wide on the release's 21.6 um pitch, over the
+full height of the core: VSS from x = 4.28 to 263.48 um and VDD from 7.48 to 266.68 um
+(left edges). The chip grid must connect to all 26.
+
+Clocks
+~~~~~~
+
+Insertion delay and skew from ``make clock-figures`` on the final database with its SPEF,
+one corner a session, as for the release (run ``signoff-l8-ff9f415``). The derivative's
+registers' mean arrival at SS is 9.5 ps later than the release's (287.7 against
+278.2 ps), and their skew 6.8 ps wider (61.7 against 54.9 ps), with 7,157 core registers
+on the wider die.
+
+============  ======  =========  =====  ========  =========  ========  =========
+Clock         Corner  Sinks      Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+============  ======  =========  =====  ========  =========  ========  =========
+``clk_core``  SS      registers  7,157  274.3     287.7      336.0     61.7
+``clk_core``  SS      macros     5      296.0     315.0      327.9     32.0
+``clk_core``  TT      registers  7,157  203.7     215.8      249.1     45.5
+``clk_core``  TT      macros     5      223.3     242.8      255.9     32.6
+``clk_core``  FF      registers  7,157  162.9     174.6      203.8     41.0
+``clk_core``  FF      macros     5      182.4     202.0      215.3     32.9
+``clk_cfg``   SS      registers  94     58.8      59.9       61.1      2.2
+``clk_cfg``   TT      registers  94     44.3      45.3       46.4      2.1
+``clk_cfg``   FF      registers  94     35.9      37.0       38.0      2.1
+============  ======  =========  =====  ========  =========  ========  =========
+
+The port budgets count from the mean arrival at the port registers, as for the release.
+The sign-off holds the 414 port registers of ``clk_core`` within 31.1 ps of that mean at
+SS (limit 47.05 ps), and the clock-pin slew at TT is 32.2 ps (limit 60 ps), run
+``signoff-l8-ff9f415``. The FEC and DAC neighbours balance their interface registers to
+that mean at every corner.
+
+Scan
+~~~~
+
+The same 16 chains: chains 0 to 14 hold 477 flops each on ``clk_core``, and each
+returns its input inverted; chain 15 holds the 92 flops of ``clk_cfg``, not inverted.
+The scan shift simulation passed through all 16 chains of the final netlist, 7,247 flops
+(run ``signoff-l8-ff9f415``).
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ===========================  =======================
+Figure                                 Value                        Run
+=====================================  ===========================  =======================
+power at TT, ``workload`` run          49.19 mW                     ``signoff-l8-ff9f415``
+macros within it, estimate             24.96 mW                     ``signoff-l8-ff9f415``
+leakage within it                      0.66 mW                      ``signoff-l8-ff9f415``
+SLVT share                             191 of 143,225 instances,    ``signoff-l8-ff9f415``
+                                       0.13% (limit 25%)
+static drop, VDD                       10.2 mV, 1.45%, in the       ``signoff-l8-ff9f415``
+                                       spine at (107.6, 69.9) um
+static drop, VSS                       10.5 mV, 1.51%, under the    ``signoff-l8-ff9f415``
+                                       macro channel at (135.3,
+                                       26.5) um
+=====================================  ===========================  =======================
+
+The derivative uses 1.45% of the 3% on VDD and 1.51% on VSS, which leaves the chip
+1.55% (10.9 mV) and 1.49% (10.4 mV) at the block's worst points. The map of the drop
+with the units marked is ``runs/ir-drop-l8-ff9f415.png``. Each macro counts 4.99 mW in
+power and in the drop analysis, as in the release, so the macro figures are estimates.
+
+Checks that were not run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+As for the release, with two figures of the derivative's own: the sign-off deck ran on
+47 of its 232 windows in run ``signoff-l8-ff9f415`` (further draws in run
+``drc-draws``), and 24,900 markers in 18 rules that stock blocks break were not judged.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff DESIGN=quercus_utx_l8`` writes the same views as for the release, named
+``quercus_utx_l8.*``, into ``build/handoff/quercus_utx_l8``. The SDC files are the
+release's constraints, read on the derivative's final database and written back. The
+pin table is committed as ``handoff/quercus_utx_l8_pins.csv``.
