@@ -300,8 +300,9 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        blockage stands aside in global placement, the scan enable has a buffer for
        each slice and the rest, and the walk takes the spine in upright strips: 715
        nets at the middle, no overflow after 5 iterations, +10.2 ps setup at SS on the
-       global routes. Open: the detailed route and sign-off.
-     - runs ``place-l8`` and ``place-l8-flanks``
+       global routes. Closed: the flow routed with no router violation in 2,246 s and
+       signed off (setup +24.7 ps at SS).
+     - runs ``place-l8``, ``place-l8-flanks`` and ``signoff-l8-ff9f415``
    * - L-16
      - The derivative's scan enable buffers carried the names of their nets. The final
        netlist then declared ``scan_en_core`` as a wire and a cell: the sign-off's
@@ -319,9 +320,30 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        read +7.0 ps: detailed routing and extraction took the whole 15 ps hold margin
        of the repair on the global routes.
      - medium
-     - The derivative's hold margin is 22 ps. Open until a sign-off run of the fixed
-       flow.
-     - run ``route-l8``
+     - The derivative's hold margin is 22 ps. Closed: the sign-off run of the fixed flow
+       in a clean checkout read hold at FF at +10.1 ps in both modes (the flow +10.1 ps),
+       and +37.9 ps at SS.
+     - runs ``route-l8`` and ``signoff-l8-ff9f415``
+   * - L-18
+     - ``make signoff`` with no level exports the release's build folder, design JSON
+       and RTL list, so the derivative's make inherited them: from an empty build
+       folder its synthesis read the release's JSON with the derivative's top and
+       stopped (``'quercus_utx_l8' is not a valid top-level module``).
+     - high
+     - Each level's make starts without those three variables and derives its own.
+     - ``make signoff`` with no level in a clean checkout (run ``signoff-l8-ff9f415``)
+   * - L-19
+     - The hand-off SDC script read ``flow/constraints/LEVEL_MODE.sdc``, which the
+       derivative does not have, since it uses the release's constraints: ``make handoff
+       DESIGN=quercus_utx_l8`` stopped at its first SDC. Both levels' hand-off logs also
+       shared one folder, while ``make signoff`` with no level builds both pin tables at
+       once.
+     - medium
+     - make passes the constraints file that the rule depends on (the base level's for a
+       derivative) to the script; the derivative's views go to a folder of their own,
+       ``build/handoff/quercus_utx_l8``. The release's hand-off SDC is byte for byte the
+       same.
+     - ``make handoff`` for both levels (run ``release-1.1``)
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so

@@ -630,7 +630,8 @@ cells, synthesized               48,773                        61,612
 cells without buffers            45,987                        58,156
 registers, synthesized           5,912                         7,251
 cell area, synthesized (um2)     6,633.8                       8,412.0
-power at TT, ``workload``        46.0 mW                       about 52 mW, estimate
+power at TT, ``workload``        46.0 mW                       49.19 mW (about 52 mW
+                                                               estimated before layout)
 ===============================  ============================  ============================
 
 Both synthesis figures come from the project's synthesis script on the frozen RTL (runs
@@ -638,7 +639,9 @@ Both synthesis figures come from the project's synthesis script on the frozen RT
 so the core domain has 7,157. The first placement, with the release's settings and no
 slice regions, gave 63,492 cells (run ``synth-l8``), inside the ceiling of 100,000 that
 the limits keep from the release. The power estimate takes the release's macro power
-(24.96 mW) and scales its standard-cell power (21.04 mW) by the cell area.
+(24.96 mW) and scales its standard-cell power (21.04 mW) by the cell area; the sign-off
+run of the routed derivative measured 49.19 mW at TT, 24.96 mW of it in the macros (run
+``signoff-l8-ff9f415``).
 
 Outline
 ~~~~~~~

@@ -233,8 +233,8 @@ stage does not give.
      - 9,500.8
      - :doc:`route-l8`
    * - drc-draws
-     - 7a203b4
-     - DRC on seeds 0 to 6 of the release's GDS
+     - 7a203b4, ff9f415
+     - DRC on seeds 0 to 6 of each level's GDS
      - -
      - -
      - -
@@ -242,3 +242,23 @@ stage does not give.
      - 0 outside the stock rules
      - -
      - :doc:`drc-draws`
+   * - signoff-l8-ff9f415
+     - ff9f415
+     - sign-off of both levels from a clean checkout (SIGNOFF PASS, derivative recorded)
+     - +24.7 (sign-off)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (router), DRC pass on 47 windows
+     - 9,597.8
+     - :doc:`signoff-l8-ff9f415`
+   * - release-1.1
+     - 1c1aa57
+     - hand-off views and ``--release`` for both levels (SIGNOFF PASS)
+     - +30.9, +24.7
+     - 0
+     - +10.8, +10.1 (FF)
+     - -
+     - as the sign-off runs
+     - -
+     - :doc:`release-1.1`
