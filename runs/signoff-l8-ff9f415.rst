@@ -7,8 +7,8 @@ the derivative recorded, detailed routing on 8 threads and every other stage on 
   make signoff SIGNOFF_RECORD=quercus_utx_l8
 
 The clone stood outside the project's home, where the sign-off command found no locked
-copy to compare, so its first pass ran every check but ``lock`` (``N/A lock: there is no
-../shared/lock, so nothing was compared``). With the lock reachable, the same command
+copy to compare, so its first pass ran every check but ``lock``, which it reported as
+not applicable. With the locked copy reachable, the same command
 ran again in the same clone: every flow stage was up to date by its content stamp, and
 the sign-off run and the project's checks ran again in full. Both passes gave the same
 figures, and both wrote the same rows to ``runs/signoff.csv``. The lines below are from
