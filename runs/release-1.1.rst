@@ -29,6 +29,11 @@ The two release runs went side by side (605 and 717 s) and printed::
   PASS  record       18 of 18 items passed, 0 s
   SIGNOFF PASS quercus_utx_l8: 30 passed; not applicable: frozen, antenna, levels, faults
 
+Both release runs were repeated in the same checkout at commit 289aa22, after the
+records and documents of the release had landed (no input of a flow stage or of the
+sign-off changed), and printed the same two ``SIGNOFF PASS`` lines (557 and 652 s). The
+tag ``v1.1`` is the commit that adds this paragraph, which changes this record alone.
+
 Each report marks its run as a release, with no check left out (``not_run`` empty) and an
 empty pending list. ``record`` found the figures within their bounds of
 ``runs/signoff.csv``: the release's rows of release 1.0 and the derivative's rows of run
