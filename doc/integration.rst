@@ -296,9 +296,9 @@ gave.
 -----------------
 
 ``quercus_utx_l8`` is the same RTL at 8 lanes per polarization (4.25 GBd) under a top of
-its own. The chip takes it from release 1.1 (section Release 1.1 of the README), whose views ``make handoff
-DESIGN=quercus_utx_l8`` builds into ``build/handoff/quercus_utx_l8`` from the signed-off
-database. Everything in the sections above holds for it too (clocks and modes, port
+its own. The chip takes it from release 1.1 (the README, section Release 1.1), whose
+views ``make handoff DESIGN=quercus_utx_l8`` builds into ``build/handoff/quercus_utx_l8``
+from the signed-off database. Everything in the sections above holds for it too (clocks and modes, port
 budgets, resets, test mode, the grid's layers, pitch and widths, the SRAM macros and the
 checks that were not run), except what this section gives. Every figure names the run
 that gave it.
