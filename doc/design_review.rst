@@ -4,7 +4,10 @@ Quercus-UTX design review
 The plan was reviewed against the requirements before design work, by working concrete
 cases through it. A second reading of the plan added the cases R2-1 to R2-6, and the cases
 from L-1 on came from the runs of the design and from later changes to it. The review of
-the 8-lane derivative ``quercus_utx_l8`` added DR-11 to DR-14. Each row gives the failing case, its
+the 8-lane derivative ``quercus_utx_l8`` added DR-11 to DR-14, and the review of its
+functional ECO ``quercus_utx_l8_eco1`` (DAC rail inversion) added DR-15 to DR-22, whose tests
+have not run yet. Cycles in those rows count from ``n_S``, the cycle in which the time counter
+equals the start of the burst that applies a commit. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
@@ -390,3 +393,94 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - The derivative's limits keep the ceiling at 100,000.
      - sign-off size check on the derivative's synthesized netlist, 58,156 cells
        without buffers against 150,000 (run ``synth-l8``)
+   * - DR-15
+     - Burst B joins burst A and applies a commit that sets an inversion bit. Active bits
+       loaded with the framer's other settings at the start would invert A's last ten codes,
+       and loaded as pending clears (end of ``n_S + 5``) its last five. Loaded from the
+       shadow copy at the end of ``n_S + 10`` instead, they would carry into B a shadow write
+       accepted in ``n_S + 6`` to ``n_S + 9``, after pending has stopped refusing writes.
+     - high
+     - The framer stages the shadow value with the taps (``symbols_load``, ``n_S + 4``),
+       while pending still refuses writes, and a load line delays ``commit_done`` by five
+       cycles so that the active bits load from the staging register at the end of
+       ``n_S + 10``. Open until the ``invert`` run has passed on the ECO's RTL and
+       netlists.
+     - ``invert`` (joined bursts with a changed setting, a shadow write refused while the
+       commit is pending and one accepted just after it clears), bit-exact against the
+       patched model
+   * - DR-16
+     - The locked ``config`` cases of both lane counts read 0x016 expecting ``cfg_err`` and
+       write 0xFFFFFFFF to it. A register at that address would answer without error and
+       take all four bits, and a later commit would send a whole burst inverted, so the
+       ``config`` run would fail.
+     - high
+     - ``DAC_INVERT`` is at 0x017, and 0x016 and 0x01F stay unmapped. No locked case
+       touches 0x017 to 0x01E. Open until every existing run has passed on the ECO's RTL
+       and netlists.
+     - every existing run of the patched testbench on the ECO's RTL and netlists, with the
+       cases unchanged
+   * - DR-17
+     - 241 of the register block's 373 flops sit behind 22 write-enable clock gates. A new
+       bit hung on a coefficient gate's leaf would be clocked only when that coefficient is
+       written. New bits behind a gate in the patched RTL would put a clock gate into the
+       reference netlist that a splice of data logic does not add, and ``equiv`` would fail
+       on their clock or next state.
+     - high
+     - The new flops are written through a data enable (a mux), without a clock gate, and
+       each hangs on an ungated leaf near it. Open until the ECO's sign-off run and the
+       ``invert`` run on its netlists have passed.
+     - ``equiv`` and ``frozen`` of the ECO's sign-off run; writes and read-backs of
+       ``invert`` on the ECO's netlists
+   * - DR-18
+     - Copying the whole cone of each DAC bit adds two cells a bit and leaves the existing
+       valid gate dead, and the read-data and error cones bring the coefficient read mux
+       along. Removing the dead cells (about 260 start cells) fails ``frozen``, keeping them
+       leaves dead logic in the hand-off netlist, and the copies come to about 620 cells
+       before flops and buffers, over the ceiling of 700 first proposed.
+     - high
+     - The new logic is spliced into the existing cones, with one XOR a bit ahead of the
+       existing valid gate and added terms in the read mux and the address decode, so that
+       no start cell dies. The ``cells_added`` ceiling is twice the count of the first
+       patch. Open until the ECO's sign-off run has passed.
+     - ``frozen`` (no start cell moved or removed) and the ``cells_added`` goal of the
+       ECO's sign-off run
+   * - DR-19
+     - The flow had no slew or hold repair after the splice. Each active bit drives 64 XOR
+       inputs across the eight slice columns, about 284 um, which one flop cannot drive
+       within the slew and capacitance limits. The new scan links may hang on other leaves
+       than their neighbours, while the derivative signed off with +10.1 ps hold at FF, and
+       an earlier ECO of the release missed hold by 12.3 ps on a moved register's scan path
+       (run ``signoff-ac0b9ab``).
+     - high
+     - After the new cells are placed, ``repair_design`` buffers the new nets and hold is
+       repaired on the new endpoints, scan links included, with every start cell locked.
+       The buffers are counted in the cell estimate. Open until the ECO's sign-off run has
+       passed.
+     - ``electrical`` and ``slack`` (hold at FF in both modes) of the ECO's sign-off run
+   * - DR-20
+     - The patch left out files. The active bits reach the formatter through a new port of
+       the lane slice and the top's slice loop, and the staging of DR-15 is in the framer.
+     - low
+     - The patch covers the register block, the framer, the lane slice, the formatter and
+       the top's slice loop, and is applied to the copy in the ECO's build folder only.
+       Open until the patched copy has built and the ECO's sign-off run has passed.
+     - every existing run and ``invert`` on the patched RTL; ``rtl`` of the ECO's sign-off
+       run
+   * - DR-21
+     - ``make signoff`` builds the levels side by side, and the derivative's final
+       database appears only after about an hour. The ECO would start on a missing file, or
+       build the derivative's stages a second time in the same folder.
+     - low
+     - The ECO's make starts after the derivative's make has returned, and writes only into
+       the ECO's own build folder. Open until ``make signoff`` has run from a clean
+       checkout.
+     - ``make signoff`` from a clean checkout with an empty build folder
+   * - DR-22
+     - The nearest chain to a new flop of the register block can be chain 15, which belongs
+       to ``clk_cfg`` at the west end. A core flop on it breaks the floorplan check's domain
+       rule for chains.
+     - low
+     - The new flops join the nearest core chain, 0 to 14. Open until the scan shift
+       simulation and the chain check have run on the ECO's final database.
+     - the scan shift simulation through all 16 chains of the ECO's final netlist; the
+       chain check of ``check-floorplan`` on its routed database

@@ -121,6 +121,29 @@ Address    Name                Access  Bits   Reset         Function
 The counters wrap at 2^16 and are cleared by a core reset. The RRC reset values of the
 coefficients are listed in :doc:`specification`.
 
+Rail inversion in ``quercus_utx_l8_eco1``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration ``quercus_utx_l8_eco1``, the derivative with its rail inversion ECO, has
+the derivative's ports and map and one register more. In the release and the derivative
+0x017 is unmapped, and 0x016 and 0x01F stay unmapped in all three.
+
+=========  ==================  ======  =====  ============  ==================================================
+Address    Name                Access  Bits   Reset         Function
+=========  ==================  ======  =====  ============  ==================================================
+0x017      ``DAC_INVERT``      shadow  4      0             rails sent inverted, [0] XI, [1] XQ, [2] YI, [3] YQ
+=========  ==================  ======  =====  ============  ==================================================
+
+``DAC_INVERT`` is a shadow register like those at 0x010 to 0x02F and follows the same
+commit rules. A write while a commit is pending completes with ``cfg_err`` and has no
+effect, and a read returns the shadow value. The first grant armed after the commit write
+uses the committed value from the first DAC word of its burst to the last. In that burst
+every code of a rail whose bit is set is the ones' complement of the code that the
+derivative sends (127 becomes -128), and a burst that it joins without a gap keeps the old
+setting to its last word. Outside a burst every code stays 0. A core reset clears the
+register, and a configuration reset alone leaves it. The cycles of the switch are given in
+:doc:`specification`, section DAC rail inversion ECO.
+
 Errors
 ~~~~~~
 

@@ -731,3 +731,120 @@ global route had no overflow (run ``place-l8-flanks``). The spare stage of the b
 stays where the release has it, since no broadcast from the spine needed a repeater. A
 later change to the RTL needs a reason from a report, a review or a failing test, and
 leaves the release's synthesized netlist unchanged.
+
+DAC rail inversion ECO
+----------------------
+
+The configuration ``quercus_utx_l8_eco1`` is the 8-lane derivative with one functional
+change, made as an ECO on the derivative's signed-off database. It lets the chip swap the
+differential pair of any of the four DAC rails in its package or board routing. This
+section applies to ``quercus_utx_l8_eco1`` only. The release and the derivative have no
+such register, and every other rule of this specification holds for the ECO as for the
+derivative.
+
+An offset-binary DAC turns the code ``c`` into level ``c + 128`` of 0 to 255, and a
+swapped pair turns level ``n`` into ``255 - n``. The ones' complement ``~c`` has level
+``127 - c``, which the swapped pair turns back into ``c + 128``. A rail whose pair is
+swapped is therefore sent inverted.
+
+The ECO's RTL is the derivative's with a patch to the register block, the framer, the lane
+slice, the formatter and the slice loop of ``quercus_utx``. The build applies the patch to a
+copy in the ECO's build folder, and the frozen RTL stays as it is.
+
+Rail inversion register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==============  ======  ====  =====  ===================================================
+Address    Name            Access  Bits  Reset  Function
+=========  ==============  ======  ====  =====  ===================================================
+0x017      ``DAC_INVERT``  shadow  4     0      rails sent inverted, [0] XI, [1] XQ, [2] YI, [3] YQ
+=========  ==============  ======  ====  =====  ===================================================
+
+``DAC_INVERT`` is one of the settings that shape a burst and follows the rules under
+`Settings and commit`_. A write goes to the shadow copy and is refused with ``cfg_err``
+while a commit is pending. A read returns the shadow value. The first grant armed after a
+commit write uses the committed value for its whole burst. Addresses 0x016 and 0x01F stay
+unmapped, because the ``config`` cases of both lane counts probe them as unmapped
+addresses.
+
+Inverted codes
+~~~~~~~~~~~~~~
+
+Within a burst, every code ``D`` of a rail whose bit is set is sent as ``~D``, which is
+``-D - 1``. For example 127 is sent as -128, -128 as 127 and 0 as -1. ``D`` is the rounded
+and saturated code of `Rotator and output formatter`_. Outside a burst every code is 0 and ``dac_burst`` is low, whatever the
+setting.
+
+Each lane slice has one XOR gate per code bit between the formatter's spare stage and the
+DAC register, ahead of the register's valid gating, and the DAC port stays registered. The
+four active bits drive the 256 gates, each bit the 64 gates of its rail across the eight
+slices. The latencies stay as they are, 12 cycles from the grant start to the first DAC word
+and 13 cycles for a frequency word.
+
+Switching at a commit
+~~~~~~~~~~~~~~~~~~~~~
+
+The setting passes through three 4-bit registers: the shadow copy in the register block, a
+staging register in the framer and the active bits at the XOR gates. The staging register
+loads from the shadow copy together with the taps (``symbols_load``). The commit is still
+pending in that cycle, so no shadow write made after the commit write can reach the staging
+register. ``commit_done`` follows ``symbols_load`` by one cycle, and a load line delays it by
+five cycles more. The active bits load from the staging register when the line's output is
+high. The DAC register then takes the first code of the committing burst with the new setting, while a
+burst that the committing burst joins without a gap ends with the old one.
+
+Cycles count from ``n_S``, the cycle in which the time counter equals the start of the
+burst that applies the commit (`Grant handling`_). A signal in the table is high in the
+cycle listed, and a register loads at the end of that cycle.
+
+==============  ==================================  =================================================
+Cycle           Signal                              Event
+==============  ==================================  =================================================
+``n_S``         ``start_hit``                       the framer's other active settings load
+``n_S + 1``     ``burst_start``, ``burst_apply``    first sequencer cycle of the burst
+``n_S + 4``     ``symbols_load``                    the slices' taps and the staging register load
+``n_S + 5``     ``commit_done``                     pending clears. A shadow write performed in this
+                                                    cycle is still refused
+``n_S + 6``                                         pending reads 0, and a shadow write is accepted
+                                                    for the next commit
+``n_S + 10``    ``invert_line[5]``                  the active bits load. The DAC register takes the
+                                                    last code of a joined earlier burst, with the
+                                                    old setting
+``n_S + 11``                                        the DAC register takes the burst's first code,
+                                                    with the new setting
+``n_S + 12``    ``dac_burst``                       the first code is at the DAC port
+==============  ==================================  =================================================
+
+The staging register holds the committed value from the end of ``n_S + 4`` to the end of
+``n_S + 10``. The next burst that applies a commit must not load it before then, which means
+that it must start at ``n_S + 6`` or later. The commit rules keep two committing bursts much
+further apart, and the RTL has no check of its own for the spacing. A commit written while
+pending is high changes nothing, in ``n_S + 5`` too, so the next commit write is performed in
+``n_S + 6`` at the earliest. The grant that applies it is evaluated after that write and
+starts at least 9 cycles after its evaluation (rule 2 under `Grant handling`_), at
+``n_S + 16`` or later. Software that reads pending low before it commits adds a register
+access, because the register crossing performs two accesses in the core at least five
+``clk_cfg`` cycles (40 ns, 43 core cycles) apart.
+
+Resets of the setting
+~~~~~~~~~~~~~~~~~~~~~
+
+The shadow copy, the staging register, the load line and the active bits are in the core
+domain with the rest of the register block, and take the synchronized core reset. A core
+reset alone clears them to 0 together with a pending commit, and bursts stop at once with
+zero codes as in the derivative. After it no rail is inverted until a new value has been
+written and committed. A configuration reset alone leaves all of them as they are, and
+bursts continue with the current setting.
+
+New flops and scan
+~~~~~~~~~~~~~~~~~~
+
+The RTL adds 18 flops: the address select and the shadow copy in the register block, and
+the staging register, the five stages of the load line and the active bits in the framer.
+Synthesis merges the load line's first stage with ``done_seen``, which takes ``commit_done``
+under the same reset, so the netlist has 17 new flops.
+They are clocked by ``clk_core`` without a clock gate. The shadow copy, the staging
+register and the active bits take a new value through a data enable (a mux), so that each
+flop can hang on an ungated leaf of the clock tree near it. The new flops are scan flops
+stitched into the nearest core chain, 0 to 14, and never into chain 15 of the
+configuration domain.
