@@ -10,11 +10,21 @@ DESIGN_JSON ?= $(if $(filter quercus_utx,$(DESIGN)),design.json,designs/$(DESIGN
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export DESIGN DESIGN_JSON FLOW_BUILD RTL_FILES
 
-# A derivative level sources the stage scripts and reads the constraints of the level that it
-# derives from, so those files are among its stage inputs.
-BASE_LEVEL ?= $(if $(filter quercus_utx_l8,$(DESIGN)),quercus_utx,$(DESIGN))
-BASE_FLOW = $(filter-out flow/$(DESIGN),flow/$(BASE_LEVEL))
-FUNC_SDC ?= flow/constraints/$(BASE_LEVEL)_func.sdc
+DESIGN_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+
+# A derivative level sources the stage scripts of the levels that it derives from and reads the
+# release's constraints, so those files are among its stage inputs.
+PARENT_quercus_utx_l8 = quercus_utx
+PARENT_quercus_utx_l8_eco1 = quercus_utx_l8
+BASE_LEVEL ?= $(or $(PARENT_$(DESIGN)),$(DESIGN))
+BASE_FLOW = $(filter-out flow/$(DESIGN),flow/$(BASE_LEVEL) $(addprefix flow/,$(PARENT_$(BASE_LEVEL))))
+CONSTRAINTS_LEVEL ?= $(lastword $(BASE_LEVEL) $(PARENT_$(BASE_LEVEL)))
+FUNC_SDC ?= flow/constraints/$(CONSTRAINTS_LEVEL)_func.sdc
+
+# A functional ECO changes the final database of the level that it derives from, in stages of
+# its own, and never writes into that level's build folder.
+ECO_LEVELS = quercus_utx_l8_eco1
+ECO_START = $(if $(filter $(ECO_LEVELS),$(DESIGN)),build/$(BASE_LEVEL)/6_final.odb)
 
 export QT_QPA_PLATFORM ?= offscreen
 export FLOW_HOME ?= /opt/orfs/flow
@@ -57,7 +67,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan scan global place check-place check-place-db check-floorplan check-floorplan-selftest \
-	check-place-selftest ci-place signoff-early signoff-early-synth signoff-size flow-clean FORCE
+	check-place-selftest ci-place signoff-early signoff-early-synth signoff-size signoff-bench flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -71,6 +81,8 @@ $(FLOW_BUILD)/1_synth.md5: $(SYNTH_INPUTS) FORCE
 $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/1_synth.scopes.tcl &: $(FLOW_BUILD)/1_synth.md5
 	$(call run_stage,$(YOSYS) -c flow/lib/synth.tcl,1_synth)
 
+# An ECO level has no stages from the floorplan to placement.
+ifeq ($(ECO_START),)
 $(FLOW_BUILD)/2_floorplan.md5: $(FLOORPLAN_INPUTS) FORCE
 	$(call content_stamp,$(FLOORPLAN_INPUTS))
 
@@ -94,6 +106,7 @@ $(FLOW_BUILD)/3_place.md5: $(PLACE_INPUTS) FORCE
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/place.tcl,3_place)
+endif
 
 # CHECKS
 # Each check and selftest case is a target of its own, so make -j runs them side by side. The
@@ -172,6 +185,9 @@ signoff-early-synth: $(FLOW_BUILD)/1_synth.v
 signoff-size: $(FLOW_BUILD)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --only size --out build/signoff_size/$(DESIGN)
 
+signoff-bench: $(if $(ECO_START),sources)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(TEST_CORES) --out build/signoff_bench/$(DESIGN)
+
 # The longest parts are listed first, so that make -j starts them first.
 ci-place: signoff-early check-place check-place-selftest check-floorplan check-floorplan-selftest
 
@@ -183,10 +199,13 @@ FORCE:
 # TESTS
 # The README's test command: the model's own tests, and for each level the sign-off run of the
 # bench with its mutants and coverage on the RTL. Under make -j the levels run side by side,
-# each on its share of the cores.
-LEVELS = quercus_utx quercus_utx_l8
+# each on its share of the cores. An ECO level's own make builds its patched copy first.
+LEVELS = quercus_utx quercus_utx_l8 $(ECO_LEVELS)
 LEVEL_TESTS = $(addprefix test-,$(LEVELS))
 TEST_CORES ?= 7
+# The level's build folder, design JSON and RTL list are taken out of the environment that this
+# make exports, so that each level's make derives its own.
+LEVEL_MAKE = env -u DESIGN_JSON -u FLOW_BUILD -u RTL_FILES $(MAKE) --no-print-directory
 
 .PHONY: test model-test $(LEVEL_TESTS)
 test: model-test $(LEVEL_TESTS)
@@ -195,14 +214,17 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 $(LEVEL_TESTS): test-%:
+	$(if $(filter $(ECO_LEVELS),$*),$(LEVEL_MAKE) DESIGN=$* sources)
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(TEST_CORES) --out build/signoff_test/$*
 
 # FINAL CHECKS
-# SLVT share and pin order on the final database, and the floorplan and scan targets again.
+# SLVT share and pin order on the final database, and the floorplan and scan targets again. An ECO
+# level's floorplan is the one of the level that it changes.
+FLOORPLAN_DB = $(if $(ECO_START),build/$(BASE_LEVEL),$(FLOW_BUILD))/2_floorplan.odb
 .PHONY: check-final check-final-selftest signoff
 check-final: $(FLOW_BUILD)/6_final.odb
 	CHECK_FINAL_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_RUN) flow/check_final.tcl
-	CHECK_PLACED_DB=$(FLOW_BUILD)/6_final.odb $(OPENROAD_RUN) flow/check_floorplan.tcl
+	CHECK_PLACED_DB=$(FLOW_BUILD)/6_final.odb CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) $(OPENROAD_RUN) flow/check_floorplan.tcl
 
 check-final-selftest: $(FLOW_BUILD)/6_final.odb
 	@mkdir -p build/selftest_final/$(DESIGN)
@@ -217,6 +239,7 @@ check-final-selftest: $(FLOW_BUILD)/6_final.odb
 	@echo "check-final failed on the damaged database and settings, as it must"
 
 include flow/backend.mk
+include flow/functional_eco.mk
 include flow/eco.mk
 include tests/checks.mk
 include tb/assert.mk
@@ -231,36 +254,41 @@ include flow/pictures.mk
 # sign-off run compares it with the committed one, so this rule follows the included files.
 SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
+# An ECO level moves no clock sinks, so check-eco has nothing to judge there. The leaves that take
+# its new flops are judged by the sign-off run's clocks and electrical checks.
 SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-final check-final-selftest \
-	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture check-eco \
-	check-eco-selftest
-# With no level named, both levels are built and signed off side by side, each in a make of its
-# own, whose stages keep their own thread counts, with its log in build/signoff-LEVEL.log. The
-# target fails if either level fails. SIGNOFF_RECORD names the levels whose figures the run
-# records, so that one level can be recorded without the other. The level's build folder,
-# design JSON and RTL list are taken out of the environment that this make exports, so that
-# each level's make derives its own.
+	pin-table-selftest clock-figures clock-figures-selftest ir-map ir-map-selftest unit-picture \
+	$(if $(ECO_START),,check-eco check-eco-selftest)
+# With no level named, the release and the derivative are built and signed off side by side,
+# each in a make of its own, whose stages keep their own thread counts, with its log in
+# build/signoff-LEVEL.log. An ECO level's make starts only once the make of the level that it
+# changes has returned, because it starts from that level's final database. The target fails if
+# any level fails. SIGNOFF_RECORD names the levels whose figures the run records, so that one
+# level can be recorded without the others.
 SIGNOFF_LEVELS = quercus_utx quercus_utx_l8
 ifeq ($(origin DESIGN),file)
 signoff:
-	@mkdir -p build; status=0; pids=""; \
-	for level in $(SIGNOFF_LEVELS); do \
+	@mkdir -p build; status=0; \
+	start_level() { \
 		args="$(SIGNOFF_ARGS)"; \
-		case " $(SIGNOFF_RECORD) " in *" $$level "*) args="$$args --record";; esac; \
-		env -u DESIGN_JSON -u FLOW_BUILD -u RTL_FILES \
-			$(MAKE) --no-print-directory DESIGN=$$level SIGNOFF_ARGS="$$args" signoff \
-			> build/signoff-$$level.log 2>&1 & \
-		pids="$$pids $$!"; \
-	done; \
-	set -- $$pids; \
-	for level in $(SIGNOFF_LEVELS); do \
-		if wait $$1; then result=passed; else result=FAILED; status=1; fi; shift; \
-		echo "== $$level: sign-off and own checks $$result (build/signoff-$$level.log)"; \
-		grep -E "SIGNOFF|failed$$" build/signoff-$$level.log || true; \
-	done; \
+		case " $(SIGNOFF_RECORD) " in *" $$1 "*) args="$$args --record";; esac; \
+		$(LEVEL_MAKE) DESIGN=$$1 SIGNOFF_ARGS="$$args" signoff > build/signoff-$$1.log 2>&1 & \
+		eval "pid_$$1=$$!"; \
+	}; \
+	finish_level() { \
+		eval "pid=\$${pid_$$1:-}"; \
+		[ -n "$$pid" ] || return 0; \
+		eval "pid_$$1="; \
+		if wait $$pid; then result=passed; else result=FAILED; status=1; fi; \
+		echo "== $$1: sign-off and own checks $$result (build/signoff-$$1.log)"; \
+		grep -E "SIGNOFF|failed$$" build/signoff-$$1.log || true; \
+	}; \
+	for level in $(SIGNOFF_LEVELS); do start_level $$level; done; \
+	$(foreach level,$(ECO_LEVELS),finish_level $(PARENT_$(level)); start_level $(level);) \
+	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do finish_level $$level; done; \
 	exit $$status
 else
-signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE)
+signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE) $(if $(ECO_START),sources)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \

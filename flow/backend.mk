@@ -38,6 +38,8 @@ final: gds views
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_BUILD)/6_final_$(corner).lib)
 
+# An ECO level makes its own 5_eco.odb from the final database that it starts from.
+ifeq ($(ECO_START),)
 $(FLOW_BUILD)/4_cts.md5: $(CTS_INPUTS) FORCE
 	$(call content_stamp,$(CTS_INPUTS))
 
@@ -62,6 +64,7 @@ $(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/eco.tcl,5_eco)
+endif
 
 $(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE
 	$(call content_stamp,$(FINAL_INPUTS))
@@ -81,11 +84,12 @@ $(FLOW_BUILD)/6_gds.md5: $(GDS_INPUTS) FORCE
 
 # The layer map and LEF paths come from the kit's KLayout technology, with the LEFs named
 # relative to the DEF's folder, or the signal vias are lost with a warning alone. The fakeram
-# macros have no GDS and stay empty cells.
+# macros have no GDS and stay empty cells. The top cell is named after the top module, which an
+# ECO level shares with the level that it changes.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_gds.md5
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(FLOW_BUILD)/6_final.lyt --reference-dir $(FLOW_BUILD) --lef-files $(GDS_LEFS)
-	$(call run_stage,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+	$(call run_stage,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN_TOP) \
 		-rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 		-rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/6_final.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py,6_gds)

@@ -3,8 +3,9 @@
 # The release's views go to build/handoff and a derivative's to a folder of its own below it.
 HANDOFF ?= $(if $(filter quercus_utx,$(DESIGN)),build/handoff,build/handoff/$(DESIGN))
 HANDOFF_SELFTEST ?= build/handoff_selftest/$(DESIGN)
-# A derivative's pin order is its base level's.
-PIN_ORDER_SOURCE = $(firstword $(BASE_FLOW:%=%/pin_order.tcl) flow/$(DESIGN)/pin_order.tcl)
+# A derivative keeps the release's pin order, and an ECO level has no pin order file of its own.
+PIN_ORDER_FILES = $(wildcard flow/$(DESIGN)/pin_order.tcl) $(BASE_FLOW:%=%/pin_order.tcl)
+PIN_ORDER_SOURCE = $(lastword $(PIN_ORDER_FILES))
 PIN_TABLE = $(HANDOFF)/$(DESIGN)_pins.csv
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _physical.v .spef \
 	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(MODES),_$(mode).sdc) _pins.csv)
@@ -51,14 +52,14 @@ $(HANDOFF)/$(DESIGN)_physical.v: $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) fl
 	$(call run_handoff,HANDOFF_NETLIST=$@ $(OPENROAD_RUN) flow/lib/handoff_netlist.tcl,netlist)
 
 # CONSTRAINTS BY MODE
-$(HANDOFF)/$(DESIGN)_%.sdc: flow/constraints/$(BASE_LEVEL)_%.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef \
+$(HANDOFF)/$(DESIGN)_%.sdc: flow/constraints/$(CONSTRAINTS_LEVEL)_%.sdc $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef \
 		$(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/handoff_sdc.tcl
 	$(call run_handoff,HANDOFF_MODE=$* HANDOFF_SDC=$@ HANDOFF_SDC_SOURCE=$< $(OPENROAD_RUN) flow/lib/handoff_sdc.tcl,sdc_$*)
 
 # PIN TABLE
 pin-table: $(PIN_TABLE)
 
-$(PIN_TABLE): $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) flow/$(DESIGN)/pin_order.tcl $(PIN_ORDER_SOURCE) flow/lib/pins.tcl \
+$(PIN_TABLE): $(FLOW_BUILD)/6_final.odb $(OPENROAD_COMMON) $(PIN_ORDER_FILES) flow/lib/pins.tcl \
 		flow/lib/pin_table.tcl
 	$(call run_handoff,PIN_TABLE=$@ $(OPENROAD_RUN) flow/lib/pin_table.tcl,pin_table)
 	@tail -1 $(HANDOFF)/logs/pin_table.log

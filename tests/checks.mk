@@ -83,10 +83,12 @@ $(CELL_MODELS): $(STDCELL_SOURCES)
 
 # RTL FOR ICARUS
 # Icarus does not parse concurrent assertions, so the four-state runs read a copy of the RTL
-# without them. A multi-line assertion stops the copy rather than being left half removed.
-SIM_RTL = $(patsubst rtl/%,$(CHECKS_BUILD)/rtl/%,$(RTL_FILES))
+# without them. A multi-line assertion stops the copy rather than being left half removed. An ECO
+# level's RTL is the patched copy in its build folder.
+RTL_SOURCE = $(patsubst %/,%,$(dir $(firstword $(RTL_FILES))))
+SIM_RTL = $(patsubst $(RTL_SOURCE)/%,$(CHECKS_BUILD)/rtl/%,$(RTL_FILES))
 
-$(CHECKS_BUILD)/rtl/%.sv: rtl/%.sv
+$(CHECKS_BUILD)/rtl/%.sv: $(RTL_SOURCE)/%.sv
 	@mkdir -p $(@D)
 	@sed -E '/^\s*(assert|assume|cover)\s+property\s*\(.*;\s*$$/d' $< > $@
 	@if grep -nE '^\s*(assert|assume|cover)\s+property' $@; then \
@@ -94,7 +96,7 @@ $(CHECKS_BUILD)/rtl/%.sv: rtl/%.sv
 
 # SCAN SHIFT SIMULATION
 SCAN_BUILD = $(CHECKS_BUILD)/scan
-SCAN_STAGE ?= $(if $(wildcard $(FLOW_BUILD)/6_final.odb),6_final,3_place)
+SCAN_STAGE ?= $(if $(ECO_START)$(wildcard $(FLOW_BUILD)/6_final.odb),6_final,3_place)
 SCAN_DB = $(FLOW_BUILD)/$(SCAN_STAGE).odb
 SCAN_CHAINS = $(FLOW_BUILD)/reports/3_place.chains.txt
 SCAN_BENCH = tests/scan/scan_tb.sv
@@ -168,12 +170,12 @@ reset-selftest-burst: $(CELL_MODELS) $(SIM_RTL)
 # break is synthesized and judged on the netlist.
 RESET_GATE = $(RESET_BUILD)/gate
 
-reset-selftest-gate: $(CELL_MODELS)
+reset-selftest-gate: $(CELL_MODELS) $(RTL_FILES)
 	@mkdir -p $(RESET_GATE)/synth
-	sed '/assign slice_enable = /s/ | !rst_n;/;/' rtl/utx_lane_slice.sv > $(RESET_GATE)/utx_lane_slice.sv
-	@test $$(diff rtl/utx_lane_slice.sv $(RESET_GATE)/utx_lane_slice.sv | grep -c '^<') -eq 1 \
+	sed '/assign slice_enable = /s/ | !rst_n;/;/' $(RTL_SOURCE)/utx_lane_slice.sv > $(RESET_GATE)/utx_lane_slice.sv
+	@test $$(diff $(RTL_SOURCE)/utx_lane_slice.sv $(RESET_GATE)/utx_lane_slice.sv | grep -c '^<') -eq 1 \
 		|| { echo "the reset term of slice_enable was not removed exactly once"; exit 1; }
-	@FLOW_BUILD=$(RESET_GATE)/synth RTL_FILES="$(patsubst rtl/utx_lane_slice.sv,$(RESET_GATE)/utx_lane_slice.sv,$(RTL_FILES))" \
+	@FLOW_BUILD=$(RESET_GATE)/synth RTL_FILES="$(patsubst $(RTL_SOURCE)/utx_lane_slice.sv,$(RESET_GATE)/utx_lane_slice.sv,$(RTL_FILES))" \
 		$(YOSYS) -c flow/lib/synth.tcl > $(RESET_GATE)/synth.log 2>&1 \
 		|| { tail -20 $(RESET_GATE)/synth.log; echo "synthesis of the broken copy failed"; exit 1; }
 	$(call sim_run,$(RESET_GATE),$(RESET_BENCH) $(CELL_MODELS) $(RESET_GATE)/synth/1_synth.v $(MACRO_MODELS),-s reset_tb)

@@ -1,0 +1,1 @@
+source flow/quercus_utx_l8/setup.tcl
