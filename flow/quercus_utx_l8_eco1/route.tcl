@@ -1,0 +1,71 @@
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+source flow/quercus_utx_l8/route.tcl
+source flow/quercus_utx_l8_eco1/eco.tcl
+source flow/quercus_utx_l8_eco1/procs.tcl
+read_corner_libraries
+read_db $out/eco_3_repair.odb
+set block [ord::get_db_block]
+# The routing layers of set_parasitics keep the incremental router off M8 and M9
+set_parasitics
+
+# NETS TO ROUTE
+# Every net on a new cell, and the start nets that lost a pin to the splice. The incremental
+# router takes up the nets whose pins change after it starts, so each such net has a pin taken
+# off and put back once it runs, and its old wires go.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    if {[is_new $inst] && ![is_fill $inst]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched $net 1
+            }
+        }
+    }
+}
+foreach list {eco_1_splice.touched.txt eco_2_place.touched.txt} {
+    set file [open $out/reports/$list]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "touched net $name is not in the database"
+        }
+        dict set touched $net 1
+    }
+    close $file
+}
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach net [dict keys $touched] {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+# REPORTS
+set violations 0
+set report [open $out/reports/5_eco.drc.rpt]
+while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+close $report
+write_figures 5_eco [list eco_nets_rerouted [dict size $touched] router_violations $violations]
+
+save_stage 5_eco
