@@ -288,7 +288,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do finish_level $$level; done; \
 	exit $$status
 else
-signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE) $(if $(ECO_START),sources)
+signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE) $(if $(ECO_START),sources $(FROZEN_TABLE))
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \

@@ -10,7 +10,7 @@ ECO_ORIGINALS = $(shell find rtl model tb tests/cases -type f -not -path '*/__py
 ECO_CASES = $(ECO_SOURCE)/tests/cases/lanes8/invert
 ECO_CASE_COMMAND = python3 $(ECO_SOURCE)/model/gen_cases.py --lanes 8 --out $(ECO_SOURCE)/tests/cases/lanes8 invert
 
-.PHONY: sources eco-splice eco-place eco-repair
+.PHONY: sources eco-splice eco-place eco-repair frozen-table
 
 sources: $(ECO_SOURCE)/patch.log $(ECO_CASES)/expect.txt
 eco-splice: $(FLOW_BUILD)/eco_1_splice.odb
@@ -87,5 +87,19 @@ $(FLOW_BUILD)/5_eco.md5: $(ECO_ROUTE_INPUTS) FORCE
 
 $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/5_eco.txt &: $(FLOW_BUILD)/5_eco.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/$(DESIGN)/route.tcl,5_eco)
+
+# FROZEN TABLE
+# The exceptions of [frozen] are the cells that the ECO's reports name: its new registers on the
+# clock tree and the fill cells that its new cells displaced. The sign-off run holds the committed
+# copy to this one.
+FROZEN_TABLE = $(FLOW_BUILD)/frozen.toml
+FROZEN_REPORTS = $(FLOW_BUILD)/reports/eco_1_splice.registers.txt $(FLOW_BUILD)/reports/eco_2_place.removed.txt \
+	$(FLOW_BUILD)/reports/eco_3_repair.removed.txt
+
+frozen-table: $(FROZEN_TABLE)
+
+$(FROZEN_TABLE): $(FLOW_BUILD)/eco_3_repair.odb flow/$(DESIGN)/frozen_table.py
+	python3 flow/$(DESIGN)/frozen_table.py --start $(ECO_START) --registers $(word 1,$(FROZEN_REPORTS)) \
+		--removed $(wordlist 2,3,$(FROZEN_REPORTS)) --out $@
 
 endif

@@ -144,7 +144,7 @@ def drop_grid(drop, die):
     return grid
 
 
-def draw(run, drops, cells, macros, die, path):
+def draw(run, drops, cells, macros, die, path, marked=None):
     scale = max(percent for drop in drops.values() for _, _, percent in drop.values())
     figure, axes_pair = pyplot.subplots(2, 1, figsize=(14, 8.4), dpi=100, layout="constrained")
     palette = matplotlib.colormaps["YlOrRd"].copy()
@@ -157,12 +157,17 @@ def draw(run, drops, cells, macros, die, path):
                      label="coefficient registers"),
               Line2D([], [], marker="*", markersize=10, linestyle="none", color="black", markerfacecolor="white",
                      label="worst node")]
+    if marked is not None:
+        legend.append(Line2D([], [], marker="o", markersize=4, linestyle="none", color="black",
+                             label=f"{len(marked)} cells of the ECO"))
     for axes, (rail, drop) in zip(axes_pair, drops.items()):
         image = axes.imshow(drop_grid(drop, die), origin="lower", extent=(die[0], die[2], die[1], die[3]),
                             cmap=palette, vmin=0, vmax=scale, interpolation="nearest")
         unit_map.draw_outlines(axes, cells, die)
         axes.scatter(rotators[:, 0], rotators[:, 1], s=3, color=ROTATOR_COLOUR, linewidths=0)
         axes.scatter(coefficients[:, 0], coefficients[:, 1], s=3, color=COEFFICIENT_COLOUR, linewidths=0)
+        if marked is not None:
+            axes.scatter(marked[:, 0], marked[:, 1], s=4, color="black", linewidths=0, zorder=4)
 
         # A macro draws its current at one node, so its box takes the colour of that node.
         for name, box in macros.items():
@@ -204,6 +209,7 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run, printed on the map")
     parser.add_argument("--png", required=True)
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--marked", help="cells to mark, one name a line")
     arguments = parser.parse_args()
 
     try:
@@ -212,6 +218,7 @@ def main():
         drops = {rail: read_voltages(os.path.join(arguments.signoff, "ir", f"{rail}.voltage.csv"), rail, instances)
                  for rail in RAILS}
         watts = read_power(os.path.join(arguments.signoff, "power", "instances.tsv"), instances)
+        marked = unit_map.read_marked(arguments.marked, cells) if arguments.marked else None
     except InputError as error:
         unit_map.fail(error)
 
@@ -219,7 +226,7 @@ def main():
     with open(arguments.summary, "w") as handle:
         handle.write(summary)
     print(summary, end="")
-    draw(f"{arguments.design}, run {arguments.run}", drops, cells, macros, die, arguments.png)
+    draw(f"{arguments.design}, run {arguments.run}", drops, cells, macros, die, arguments.png, marked)
 
 
 if __name__ == "__main__":

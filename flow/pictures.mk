@@ -29,12 +29,21 @@ $(PICTURE_OUT)/units.tsv: flow/unit_dump.tcl FORCE
 		|| { tail -5 $(PICTURE_OUT)/unit_dump.log; echo "unit dump of $(PICTURE_DB) failed"; exit 1; }; \
 	fi
 
-ir-map: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv
-	$(PICTURE_PYTHON) flow/ir_map.py --signoff $(IR_SIGNOFF) --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) \
-		--png $(PICTURE_OUT)/ir_drop.png --summary $(PICTURE_OUT)/ir_drop.txt
+# An ECO level marks its own cells, less fill: the new registers that the splice lists and every
+# cell that carries the ECO's prefix.
+PICTURE_MARKED = $(if $(ECO_START),$(PICTURE_OUT)/eco_cells.txt)
 
-unit-picture: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv
-	$(PICTURE_PYTHON) flow/unit_picture.py --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) --png $(PICTURE_OUT)/units.png
+$(PICTURE_OUT)/eco_cells.txt: $(PICTURE_OUT)/units.tsv $(FLOW_BUILD)/reports/eco_1_splice.registers.txt
+	@{ cat $(FLOW_BUILD)/reports/eco_1_splice.registers.txt; \
+		awk -F '\t' '$$1 == "cell" && $$2 ~ /eco1_/ { print $$2 }' $(PICTURE_OUT)/units.tsv; } > $@
+
+ir-map: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv $(PICTURE_MARKED)
+	$(PICTURE_PYTHON) flow/ir_map.py --signoff $(IR_SIGNOFF) --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) \
+		--png $(PICTURE_OUT)/ir_drop.png --summary $(PICTURE_OUT)/ir_drop.txt $(if $(PICTURE_MARKED),--marked $(PICTURE_MARKED))
+
+unit-picture: $(PICTURES)/venv/packages.txt $(PICTURE_OUT)/units.tsv $(PICTURE_MARKED)
+	$(PICTURE_PYTHON) flow/unit_picture.py --units $(PICTURE_OUT)/units.tsv --design $(DESIGN) --run $(PICTURE_RUN) --png $(PICTURE_OUT)/units.png \
+		$(if $(PICTURE_MARKED),--marked $(PICTURE_MARKED))
 
 # Each damaged copy of the VDD voltage file must stop the map with its own message. The other
 # inputs of a copy are links to the run's own files.

@@ -213,3 +213,19 @@ def regions(mask):
                     queue.append(neighbour)
         parts.append(part)
     return parts
+
+
+# MARKED CELLS
+
+def read_marked(path, cells):
+    """Centres of the cells named in the file, one name a line, each of which must be a cell."""
+    try:
+        names = [plain(line.strip()) for line in open(path) if line.strip()]
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    missing = [name for name in names if name not in cells]
+    if not names or missing:
+        raise InputError(f"{path}: {len(missing)} of {len(names)} names are no cell, {missing[:3]}")
+    return numpy.array([[(cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2]
+                        for cell in (cells[name]["box"] for name in names)])
+

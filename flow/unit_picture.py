@@ -35,10 +35,12 @@ def main():
     parser.add_argument("--design", required=True, help="level name, printed on the picture")
     parser.add_argument("--run", required=True, help="name of the run, printed on the picture")
     parser.add_argument("--png", required=True)
+    parser.add_argument("--marked", help="cells to mark, one name a line")
     arguments = parser.parse_args()
 
     try:
         die, cells, macros, _ = unit_map.read_units(arguments.units)
+        marked = unit_map.read_marked(arguments.marked, cells) if arguments.marked else None
     except InputError as error:
         unit_map.fail(error)
 
@@ -52,6 +54,10 @@ def main():
         axes.text((box[0] + box[2]) / 2, (box[1] + box[3]) / 2, unit_map.macro_label(name), fontsize=10,
                   ha="center", va="center", rotation=90 if tall else 0)
     unit_map.draw_labels(axes, cells, die, 11)
+    if marked is not None:
+        axes.scatter(marked[:, 0], marked[:, 1], s=6, color="black", linewidths=0, zorder=4,
+                     label=f"{len(marked)} cells of the ECO")
+        axes.legend(loc="upper left", fontsize=9, framealpha=0.9)
 
     axes.add_patch(Rectangle(die[:2], die[2] - die[0], die[3] - die[1], fill=False, edgecolor="black", linewidth=1))
     axes.set_xlim(die[0], die[2])

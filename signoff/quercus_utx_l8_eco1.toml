@@ -1,4 +1,4 @@
-include = "signoff/quercus_utx_l8.limits.toml"
+include = ["signoff/quercus_utx_l8.limits.toml", "signoff/quercus_utx_l8_eco1.frozen.toml"]
 name = "quercus_utx_l8_eco1"
 design = "designs/quercus_utx_l8_eco1.json"
 patience = 4
@@ -22,14 +22,9 @@ name = "shift"
 sdc = ["flow/constraints/quercus_utx_shift.sdc"]
 
 # FROZEN LAYOUT
-# The ECO starts from the derivative's final database as make rebuilds it. The new flops on
-# clock-tree leaves and the fill cells that the new cells displace go under except, with their
-# reason, as the first run names them.
-[frozen]
-start = "build/quercus_utx_l8/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["M8", "M9"]
-except = []
+# The ECO starts from the derivative's final database as make rebuilds it. The [frozen] table is
+# generated from the ECO's reports, with the new flops on clock-tree leaves and the fill cells
+# that the new cells displace as its exceptions, and is held to the rebuilt copy below.
 
 # GOALS
 # The derivative's bench goals come with its limits. The ceiling on added cells is twice the
@@ -133,3 +128,9 @@ driver = "BUFx2_ASAP7_75t_R"
 [[rebuilt]]
 committed = "handoff/quercus_utx_l8_pins.csv"
 built = "build/handoff/quercus_utx_l8_eco1/quercus_utx_l8_eco1_pins.csv"
+
+# make frozen-table must run before the sign-off run to build the table.
+
+[[rebuilt]]
+committed = "signoff/quercus_utx_l8_eco1.frozen.toml"
+built = "build/quercus_utx_l8_eco1/frozen.toml"

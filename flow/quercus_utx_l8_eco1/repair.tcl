@@ -185,17 +185,21 @@ if {$round > $eco_hold_rounds} {
 
 # REPORTS
 lassign [new_pins] flops gates
-set report [open $out/reports/eco_3_repair.paths.txt w]
+set paths $out/reports/eco_3_repair.paths.txt
+file delete $paths
+free_test_controls
 foreach corner $corners {
     foreach {side label} {max setup min hold} {
         foreach selection [list [list -from $flops] [list -to $flops] [list -through $gates]] {
-            puts $report "$label $corner [lindex $selection 0]"
-            puts $report [report_checks {*}$selection -path_delay $side -scenes $corner -format end \
-                -group_path_count 5 -digits 1]
+            set report [open $paths a]
+            puts $report "\n$label at [string toupper $corner], paths [lindex $selection 0] the new cells"
+            close $report
+            report_checks {*}$selection -path_delay $side -scenes $corner -format end \
+                -group_path_count 5 -digits 1 >> $paths
         }
     }
 }
-close $report
+hold_test_controls
 report_checks -through $gates -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} \
     -digits 1 > $out/reports/eco_3_repair.setup_ss.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/eco_3_repair.electrical.txt
