@@ -30,3 +30,6 @@ set eco_core_chains 15                            ;# chains 0 to 14 hold core fl
 set eco_mask_buffer BUFx4_ASAP7_75t_R
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_rounds 6
+
+# ROUTE
+set eco_route_attempts 4                          ;# detailed routes, each after freeing pins without access

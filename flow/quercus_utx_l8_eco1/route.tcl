@@ -51,11 +51,39 @@ foreach net [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
 
 # DETAILED ROUTE
+# The first route stopped after two iterations with DRT-1231 on a scan input that no new cell
+# touches (products[54] of slice 1): the router found no access point for a pin whose old wire
+# still held one. Such a pin's net loses its wires too and the route starts again.
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+set freed {}
+for {set attempt 1} {1} {incr attempt} {
+    set transcript $out/reports/5_eco.route_$attempt.log
+    set command [list detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations \
+        -verbose 1]
+    if {![catch {tee -file $transcript $command} message]} {
+        break
+    }
+    set file [open $transcript]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins] || $attempt >= $eco_route_attempts} {
+        error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+        regexp {^(.*)/([^/]+)$} $pin -> name terminal
+        set net [[[$block findInst $name] findITerm $terminal] getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend freed "$pin on [$net getName]"
+    }
+}
 if {![design_is_routed]} {
     error "nets are left unrouted"
 }
+set report [open $out/reports/5_eco.freed.txt w]
+puts $report [join $freed \n]
+close $report
 
 # REPORTS
 set violations 0
@@ -66,6 +94,7 @@ while {[gets $report line] >= 0} {
     }
 }
 close $report
-write_figures 5_eco [list eco_nets_rerouted [dict size $touched] router_violations $violations]
+write_figures 5_eco [list eco_nets_rerouted [dict size $touched] eco_nets_freed [llength $freed] \
+    eco_route_attempts $attempt router_violations $violations]
 
 save_stage 5_eco
