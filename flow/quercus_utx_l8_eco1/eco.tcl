@@ -32,4 +32,7 @@ set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_hold_rounds 6
 
 # ROUTE
+# Pins whose nets lose their wires before the first detailed route, because an earlier route
+# stopped on them with DRT-1231.
+set eco_route_free_pins {u_utx.g_slice[1].u_slice.products[54]$_DFF_P_/SI}
 set eco_route_attempts 4                          ;# detailed routes, each after freeing pins without access

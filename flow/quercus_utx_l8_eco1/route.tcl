@@ -56,6 +56,22 @@ global_route -end_incremental -congestion_report_file $out/reports/5_eco.congest
 # still held one. Such a pin's net loses its wires too and the route starts again.
 set_thread_count $::env(ROUTE_THREADS)
 set freed {}
+proc free_pin {pin} {
+    global block freed
+    if {![regexp {^(.*)/([^/]+)$} $pin -> name terminal]
+            || [set inst [$block findInst [escaped_name [plain_name $name]]]] eq "NULL"} {
+        error "no pin $pin to free"
+    }
+    set net [[$inst findITerm $terminal] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend freed "$pin on [$net getName]"
+}
+
+foreach pin $eco_route_free_pins {
+    free_pin $pin
+}
 for {set attempt 1} {1} {incr attempt} {
     set transcript $out/reports/5_eco.route_$attempt.log
     set command [list detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations \
@@ -70,12 +86,7 @@ for {set attempt 1} {1} {incr attempt} {
         error "detailed route failed: $message"
     }
     foreach {line pin} $pins {
-        regexp {^(.*)/([^/]+)$} $pin -> name terminal
-        set net [[[$block findInst $name] findITerm $terminal] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend freed "$pin on [$net getName]"
+        free_pin $pin
     }
 }
 if {![design_is_routed]} {
