@@ -36,42 +36,48 @@ foreach list {eco_1_splice.touched.txt eco_2_place.touched.txt} {
     close $file
 }
 
-foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-foreach net [dict keys $touched] {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
-
-# DETAILED ROUTE
-# The first route stopped after two iterations with DRT-1231 on a scan input that no new cell
-# touches (products[54] of slice 1): the router found no access point for a pin whose old wire
-# still held one. Such a pin's net loses its wires too and the route starts again.
-set_thread_count $::env(ROUTE_THREADS)
-set freed {}
-proc free_pin {pin} {
-    global block freed
+# A net whose wires go also needs new global routes, or the detailed router leaves it open, so
+# the pins without access that the route meets are freed in an incremental global route too.
+proc free_pin_net {pin} {
+    global block
     if {![regexp {^(.*)/([^/]+)$} $pin -> name terminal]
             || [set inst [$block findInst [escaped_name [plain_name $name]]]] eq "NULL"} {
         error "no pin $pin to free"
     }
-    set net [[$inst findITerm $terminal] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    lappend freed "$pin on [$net getName]"
+    [$inst findITerm $terminal] getNet
 }
 
-foreach pin $eco_route_free_pins {
-    free_pin $pin
+proc route_again {nets} {
+    global out
+    global_route -start_incremental
+    foreach net $nets {
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
 }
+
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set freed {}
+foreach pin $eco_route_free_pins {
+    set net [free_pin_net $pin]
+    dict set touched $net 1
+    lappend freed "$pin on [$net getName]"
+}
+route_again [dict keys $touched]
+
+# DETAILED ROUTE
+# The first route stopped after two iterations with DRT-1231 on a scan input that no new cell
+# touches (products[54] of slice 1): the router found no access point for a pin whose old wire
+# still held one. Such a pin's net is routed again from the global route and the detailed route
+# starts again.
+set_thread_count $::env(ROUTE_THREADS)
 for {set attempt 1} {1} {incr attempt} {
     set transcript $out/reports/5_eco.route_$attempt.log
     set command [list detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations \
@@ -85,11 +91,17 @@ for {set attempt 1} {1} {incr attempt} {
     if {![llength $pins] || $attempt >= $eco_route_attempts} {
         error "detailed route failed: $message"
     }
+    set nets {}
     foreach {line pin} $pins {
-        free_pin $pin
+        set net [free_pin_net $pin]
+        lappend nets $net
+        dict set touched $net 1
+        lappend freed "$pin on [$net getName]"
     }
+    route_again $nets
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+    save_stage 5_eco_failed
     error "nets are left unrouted"
 }
 set report [open $out/reports/5_eco.freed.txt w]
