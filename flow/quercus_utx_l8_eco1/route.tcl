@@ -47,15 +47,29 @@ proc free_pin_net {pin} {
     [$inst findITerm $terminal] getNet
 }
 
+# The incremental router knows only the nets that it read with global routes, so a new net,
+# which has none, is made again once it runs. The first route of the ECO left all 403 new nets
+# open without that.
 proc route_again {nets} {
-    global out
+    global out block
     global_route -start_incremental
     foreach net $nets {
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+        }
+        set iterms [$net getITerms]
+        foreach iterm $iterms {
+            $iterm disconnect
+        }
+        if {![llength [$net getGuides]]} {
+            set name [$net getName]
+            set type [$net getSigType]
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            $net setSigType $type
+        }
+        foreach iterm $iterms {
+            $iterm connect $net
         }
     }
     global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
