@@ -89,17 +89,14 @@ $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/5_eco.txt &: $(FLOW_BUILD)/5_eco.m
 	$(call run_stage,$(OPENROAD_RUN) flow/$(DESIGN)/route.tcl,5_eco)
 
 # FROZEN TABLE
-# The exceptions of [frozen] are the cells that the ECO's reports name: its new registers on the
-# clock tree and the fill cells that its new cells displaced. The sign-off run holds the committed
-# copy to this one.
+# The exceptions of [frozen] are the ECO's new registers, which hang on the clock tree. The
+# sign-off run holds the committed copy to this one.
 FROZEN_TABLE = $(FLOW_BUILD)/frozen.toml
-FROZEN_REPORTS = $(FLOW_BUILD)/reports/eco_1_splice.registers.txt $(FLOW_BUILD)/reports/eco_2_place.removed.txt \
-	$(FLOW_BUILD)/reports/eco_3_repair.removed.txt
+FROZEN_REGISTERS = $(FLOW_BUILD)/reports/eco_1_splice.registers.txt
 
 frozen-table: $(FROZEN_TABLE)
 
-$(FROZEN_TABLE): $(FLOW_BUILD)/eco_3_repair.odb flow/$(DESIGN)/frozen_table.py
-	python3 flow/$(DESIGN)/frozen_table.py --start $(ECO_START) --registers $(word 1,$(FROZEN_REPORTS)) \
-		--removed $(wordlist 2,3,$(FROZEN_REPORTS)) --out $@
+$(FROZEN_TABLE): $(FLOW_BUILD)/eco_1_splice.odb flow/$(DESIGN)/frozen_table.py
+	python3 flow/$(DESIGN)/frozen_table.py --start $(ECO_START) --registers $(FROZEN_REGISTERS) --out $@
 
 endif
