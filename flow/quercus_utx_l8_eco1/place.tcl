@@ -169,9 +169,10 @@ foreach flop $new_flops {
     lappend stitching [format "%s in chain %d after %s, %.1f um" [$flop getName] $chain $name $d]
 }
 
+# The listing counts positions from 1, as the derivative's does
 set listing [open $out/reports/3_place.chains.txt w]
 dict for {chain order} [lsort -integer -stride 2 -index 0 $chains] {
-    set position 0
+    set position 1
     foreach name $order {
         puts $listing "$chain $position $name"
         incr position
