@@ -434,3 +434,45 @@ Hand-off views
 ``quercus_utx_l8.*``, into ``build/handoff/quercus_utx_l8``. The SDC files are the
 release's constraints, read on the derivative's final database and written back. The
 pin table is committed as ``handoff/quercus_utx_l8_pins.csv``.
+
+DAC rail inversion ECO
+----------------------
+
+``quercus_utx_l8_eco1`` is the derivative with one register more, ``DAC_INVERT`` at
+0x017, made as an ECO on the derivative's signed-off database. The chip can swap the
+differential pair of any DAC rail in its package or board routing and set the rail's bit,
+and the block then sends that rail's codes as their ones' complement, which the swapped
+pair turns back into the intended level (specification, section DAC rail inversion ECO).
+``make handoff DESIGN=quercus_utx_l8_eco1`` builds its views into
+``build/handoff/quercus_utx_l8_eco1``. Everything in the derivative's section holds for the
+ECO except what this section gives.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Software gets one shadow register under the commit rules: bit 0 XI, 1 XQ, 2 YI, 3 YQ,
+  reset 0. It is written and read like the other shadow settings, refused with
+  ``cfg_err`` while a commit is pending, and takes effect with the first burst armed
+  after the commit. A core reset clears it. 0x016 and 0x01F stay unmapped.
+- The outline, the pins, their order and layers and the power grid do not change. The
+  ECO's pin table is held to the derivative's committed ``handoff/quercus_utx_l8_pins.csv``,
+  and the ``[frozen]`` check of its sign-off run found no change in ports, pins, pin
+  order, outline, the place of any start cell, the clock tree (less the 17 new flops on
+  its leaves) or the M8 and M9 layers.
+- The timing views are written again from the ECO's database. The DAC outputs stay
+  registered, so their arcs keep the derivative's form. The latencies stay at 12 and 13
+  cycles.
+- The scan chains keep their ports. Chains 6 and 7 are longer by 11 and 6 flops (488 and
+  483 flops), and chain 15 is unchanged.
+
+New cells
+~~~~~~~~~
+
+The ECO adds 403 cells and removes, moves or resizes none. The 256 XNOR gates stand
+beside their DAC registers at the south edge of each slice's column, under the slice's
+DAC pins. The 17 new flops and the decode, enable and read logic sit in the spine at
+x = 101 to 111 um, y = 5 to 34 um, next to the register block and the framer. Each rail's
+mask runs along the south part of the core through 38 trunk buffers to one BUFx4 for
+each slice and rail (32). Seven hold buffers stand on scan links next to the new flops.
+The new cells took the sites of fill cells only, and new fill cells fill the slivers
+that they left.
