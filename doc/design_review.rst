@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before design work, by working co
 cases through it. A second reading of the plan added the cases R2-1 to R2-6, and the cases
 from L-1 on came from the runs of the design and from later changes to it. The review of
 the 8-lane derivative ``quercus_utx_l8`` added DR-11 to DR-14, and the review of its
-functional ECO ``quercus_utx_l8_eco1`` (DAC rail inversion) added DR-15 to DR-22, whose tests
-have not run yet. Cycles in those rows count from ``n_S``, the cycle in which the time counter
-equals the start of the burst that applies a commit. Each row gives the failing case, its
+functional ECO ``quercus_utx_l8_eco1`` (DAC rail inversion) added DR-15 to DR-22.
+Cycles in those rows count from ``n_S``, the cycle in which the time counter equals the
+start of the burst that applies a commit. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
@@ -403,8 +403,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - The framer stages the shadow value with the taps (``symbols_load``, ``n_S + 4``),
        while pending still refuses writes, and a load line delays ``commit_done`` by five
        cycles so that the active bits load from the staging register at the end of
-       ``n_S + 10``. Open until the ``invert`` run has passed on the ECO's RTL and
-       netlists.
+       ``n_S + 10``. Closed: ``invert`` passed on the ECO's RTL and both netlists
+       (run ``signoff-eco1-bdc303e``) and failed on the derivative's RTL (run ``invert-unpatched``).
      - ``invert`` (joined bursts with a changed setting, a shadow write refused while the
        commit is pending and one accepted just after it clears), bit-exact against the
        patched model
@@ -415,8 +415,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        ``config`` run would fail.
      - high
      - ``DAC_INVERT`` is at 0x017, and 0x016 and 0x01F stay unmapped. No locked case
-       touches 0x017 to 0x01E. Open until every existing run has passed on the ECO's RTL
-       and netlists.
+       touches 0x017 to 0x01E. Closed: every existing run passed on the ECO's RTL and
+       netlists with the cases unchanged (run ``signoff-eco1-bdc303e``).
      - every existing run of the patched testbench on the ECO's RTL and netlists, with the
        cases unchanged
    * - DR-17
@@ -427,8 +427,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        on their clock or next state.
      - high
      - The new flops are written through a data enable (a mux), without a clock gate, and
-       each hangs on an ungated leaf near it. Open until the ECO's sign-off run and the
-       ``invert`` run on its netlists have passed.
+       each hangs on an ungated leaf near it. Closed: ``equiv``, ``frozen`` and ``invert`` on the
+       netlists passed (run ``signoff-eco1-bdc303e``).
      - ``equiv`` and ``frozen`` of the ECO's sign-off run; writes and read-backs of
        ``invert`` on the ECO's netlists
    * - DR-18
@@ -441,7 +441,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - The new logic is spliced into the existing cones, with one XOR a bit ahead of the
        existing valid gate and added terms in the read mux and the address decode, so that
        no start cell dies. The ``cells_added`` ceiling is twice the count of the first
-       patch. Open until the ECO's sign-off run has passed.
+       patch. Closed: no start cell moved, removed or resized, 403 cells
+       added against 806 (run ``signoff-eco1-bdc303e``).
      - ``frozen`` (no start cell moved or removed) and the ``cells_added`` goal of the
        ECO's sign-off run
    * - DR-19
@@ -454,8 +455,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - high
      - After the new cells are placed, ``repair_design`` buffers the new nets and hold is
        repaired on the new endpoints, scan links included, with every start cell locked.
-       The buffers are counted in the cell estimate. Open until the ECO's sign-off run has
-       passed.
+       The buffers are counted in the cell estimate. Closed: 70 buffers on the mask nets and 7 hold buffers,
+       ``electrical`` and ``slack`` passed with hold +10.3 ps at FF (run ``signoff-eco1-bdc303e``).
      - ``electrical`` and ``slack`` (hold at FF in both modes) of the ECO's sign-off run
    * - DR-20
      - The patch left out files. The active bits reach the formatter through a new port of
@@ -463,7 +464,7 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - low
      - The patch covers the register block, the framer, the lane slice, the formatter and
        the top's slice loop, and is applied to the copy in the ECO's build folder only.
-       Open until the patched copy has built and the ECO's sign-off run has passed.
+       Closed: the copy built and ``rtl`` passed (run ``signoff-eco1-bdc303e``).
      - every existing run and ``invert`` on the patched RTL; ``rtl`` of the ECO's sign-off
        run
    * - DR-21
@@ -472,15 +473,15 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        build the derivative's stages a second time in the same folder.
      - low
      - The ECO's make starts after the derivative's make has returned, and writes only into
-       the ECO's own build folder. Open until ``make signoff`` has run from a clean
-       checkout.
+       the ECO's own build folder. Closed by ``make signoff`` from a clean checkout
+       (run ``signoff-eco1-bdc303e``).
      - ``make signoff`` from a clean checkout with an empty build folder
    * - DR-22
      - The nearest chain to a new flop of the register block can be chain 15, which belongs
        to ``clk_cfg`` at the west end. A core flop on it breaks the floorplan check's domain
        rule for chains.
      - low
-     - The new flops join the nearest core chain, 0 to 14. Open until the scan shift
-       simulation and the chain check have run on the ECO's final database.
+     - The new flops join the nearest core chain, 0 to 14. Closed: 11 flops joined chain 6 and 6 chain 7, and both
+       checks passed (run ``signoff-eco1-bdc303e``).
      - the scan shift simulation through all 16 chains of the ECO's final netlist; the
        chain check of ``check-floorplan`` on its routed database

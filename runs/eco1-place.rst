@@ -1,10 +1,11 @@
 ECO quercus_utx_l8_eco1: splice, placement and repair
 =====================================================
 
-The first pass of the ECO's stages at commit 0da576e, on the derivative's final database as
-make rebuilt it in this session (setup +23.0 ps at SS, hold +44.2 and +10.1 ps at SS and FF
-on its final reports, as in run ``signoff-l8-ff9f415``). The three stages ran in 1, 1 and 2
-minutes. The figures are from the stages' reports in ``build/quercus_utx_l8_eco1/reports``
+The ECO's first three stages at commit 497ff30, on the derivative's final database as
+make rebuilt it (setup +23.0 ps at SS, hold +44.2 and +10.1 ps at SS and FF on its final
+reports, as in run ``signoff-l8-ff9f415``). The three stages ran in 1, 1 and 2 minutes.
+The clean checkout of run ``signoff-eco1-bdc303e`` wrote the same placement database
+(checksum aee16e86) and the same repaired one (f1b84952). The figures are from the stages' reports in ``build/quercus_utx_l8_eco1/reports``
 and from the placement-parasitic timing of ``eco_3_repair.odb``; nothing here is routed.
 
 Splice

@@ -262,3 +262,33 @@ stage does not give.
      - as the sign-off runs
      - -
      - :doc:`release-1.1`
+   * - eco1-place
+     - 497ff30
+     - ECO splice, placement and repair
+     - +73.8 (new paths)
+     - 0
+     - +22.2 (FF, new paths)
+     - -
+     - -
+     - 403 cells added
+     - :doc:`eco1-place`
+   * - invert-unpatched
+     - 02e8d33
+     - the ``invert`` run on the derivative's RTL (fails, as it must)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`invert-unpatched`
+   * - signoff-eco1-bdc303e
+     - bdc303e
+     - clean ``make signoff`` of the three levels (SIGNOFF PASS each)
+     - +23.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 9,661.0
+     - :doc:`signoff-eco1-bdc303e`

@@ -32,3 +32,22 @@ quercus_utx_l8,setup_slack_ns,0.024651
 quercus_utx_l8,synth_cells,61612
 quercus_utx_l8,timed_endpoints,30234
 quercus_utx_l8,wire_length_um,355806
+quercus_utx_l8_eco1,bench_full_scale_codes,4621
+quercus_utx_l8_eco1,bench_lanes,8
+quercus_utx_l8_eco1,bench_pending_edge_writes_refused,3
+quercus_utx_l8_eco1,bench_pending_edge_writes_taken,21
+quercus_utx_l8_eco1,bench_start_latency_cycles,12
+quercus_utx_l8_eco1,bench_symbol_rate_mbd,4250.8
+quercus_utx_l8_eco1,cell_area_um2,9661
+quercus_utx_l8_eco1,core_area_um2,19709.5
+quercus_utx_l8_eco1,die_area_um2,20477.6
+quercus_utx_l8_eco1,excepted_endpoints,3708
+quercus_utx_l8_eco1,exceptions,16
+quercus_utx_l8_eco1,hold_slack_ns,0.010261
+quercus_utx_l8_eco1,max_delays_ns,10.941
+quercus_utx_l8_eco1,period_ns,0.941
+quercus_utx_l8_eco1,power_mw,49.2913
+quercus_utx_l8_eco1,setup_slack_ns,0.02352
+quercus_utx_l8_eco1,synth_cells,62033
+quercus_utx_l8_eco1,timed_endpoints,30302
+quercus_utx_l8_eco1,wire_length_um,359201
