@@ -359,3 +359,42 @@ Not checked
   placed from the testbench's clock phases, which ``model/gen_cases.py`` mirrors (its
   bench clock constants). A change of the testbench's clocks must be made there too, or the
   reads fall in other cycles and still pass.
+
+The ECO's run
+-------------
+
+The ECO ``quercus_utx_l8_eco1`` has a tenth run, ``invert``, in its patched testbench
+(``eco/quercus_utx_l8_eco1/tb.patch``), with cases that its patched generator writes
+(``make sources DESIGN=quercus_utx_l8_eco1``). The other nine runs and their cases are
+the derivative's, unchanged.
+
+============  ===========================================================================
+Run           What it shows
+============  ===========================================================================
+invert        each rail inverted alone and all four together; a grant armed before a
+              commit keeping the old setting; 24 joined bursts, each applying a changed
+              setting, with a write near the start, one just after pending clears (kept
+              for the next commit) and one refused while the next commit is pending;
+              codes 127 and -128 on every inverted rail; 0x016 and 0x01F still
+              unmapped; a configuration reset and two core resets in mid-traffic, one
+              7 cycles into a committing burst. Prints ``FIGURE full_scale_codes`` and the
+              counts of the writes near the clearing of pending that were refused and
+              taken, and fails if either count is 0.
+============  ===========================================================================
+
+A write in the 16 cycles in which pending clears may be refused or taken, and the case
+marks its error field ``x``; the register then counts as unknown until it is written
+again. On the derivative's RTL the run fails at its first read of 0x017 (run
+``invert-unpatched``). Weaknesses of the run:
+
+* Where the writes near the clearing of pending land depends on the testbench's clocks and
+  the register crossing's latency; the run fails only if all of them fall on one side of
+  the clearing.
+* The full-scale count takes every rail, not only the inverted ones; the generator checks
+  the inverted rails when it writes the case.
+* The write kept for the next commit is performed about 30 cycles after the clearing,
+  since the model promises the clearing only within 16 cycles.
+* Mutants drawn with seeds other than the default left survivors in the release's own
+  code (framer pilot division, register crossing reset and abort, counter read mux, FIFO
+  write enable, reset synchronizer), none in the ECO's lines. The sign-off draws with the
+  default seed.
