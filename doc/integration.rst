@@ -476,3 +476,24 @@ mask runs along the south part of the core through 38 trunk buffers to one BUFx4
 each slice and rail (32). Seven hold buffers stand on scan links next to the new flops.
 The new cells took the sites of fill cells only, and new fill cells fill the slivers
 that they left.
+
+Figures
+~~~~~~~
+
+=====================================  ===========================  =========================
+Figure                                 Value                        Run
+=====================================  ===========================  =========================
+setup at SS, hold at SS and FF         +23.5, +37.9 and +10.3 ps    ``signoff-eco1-bdc303e``
+port registers from the mean arrival   31.2 ps (limit 47.05)        ``signoff-eco1-bdc303e``
+clock-pin slew at TT                   32.2 ps (limit 60)           ``signoff-eco1-bdc303e``
+``clk_core`` registers at SS           7,174 sinks, 275.0 to        ``signoff-eco1-bdc303e``
+                                       336.6 ps, skew 61.6 ps
+power at TT, ``workload`` run          49.29 mW, macros 24.96       ``signoff-eco1-bdc303e``
+                                       (estimate)
+static drop                            1.45% VDD, 1.52% VSS         ``signoff-eco1-bdc303e``
+scan chains                            16, 7,264 flops              ``signoff-eco1-bdc303e``
+=====================================  ===========================  =========================
+
+The drop map with the ECO's cells marked is ``runs/ir-drop-eco1-bdc303e.png``. The
+sign-off deck ran on 47 of the 232 windows of the ECO's GDS, and no further draws were
+made.

@@ -292,3 +292,13 @@ stage does not give.
      - 0
      - 9,661.0
      - :doc:`signoff-eco1-bdc303e`
+   * - release-1.2
+     - bdc303e
+     - hand-off views and ``--release`` for the ECO (SIGNOFF PASS)
+     - +23.5
+     - 0
+     - +10.3 (FF)
+     - -
+     - as the sign-off run
+     - -
+     - :doc:`release-1.2`
