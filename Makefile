@@ -16,6 +16,7 @@ DESIGN_TOP ?= $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JS
 # release's constraints, so those files are among its stage inputs.
 PARENT_quercus_utx_l8 = quercus_utx
 PARENT_quercus_utx_l8_eco1 = quercus_utx_l8
+PARENT_quercus_utx_l8b = quercus_utx_l8
 BASE_LEVEL ?= $(or $(PARENT_$(DESIGN)),$(DESIGN))
 BASE_FLOW = $(filter-out flow/$(DESIGN),flow/$(BASE_LEVEL) $(addprefix flow/,$(PARENT_$(BASE_LEVEL))))
 CONSTRAINTS_LEVEL ?= $(lastword $(BASE_LEVEL) $(PARENT_$(BASE_LEVEL)))
@@ -25,6 +26,13 @@ FUNC_SDC ?= flow/constraints/$(CONSTRAINTS_LEVEL)_func.sdc
 # its own, and never writes into that level's build folder.
 ECO_LEVELS = quercus_utx_l8_eco1
 ECO_START = $(if $(filter $(ECO_LEVELS),$(DESIGN)),build/$(BASE_LEVEL)/6_final.odb)
+
+# Levels built from a patched copy of the sources, named by the folder of eco/ whose patches they
+# take. Revision B is the ECO's function from synthesis, so it takes the ECO's patches.
+PATCH_SET_quercus_utx_l8_eco1 = quercus_utx_l8_eco1
+PATCH_SET_quercus_utx_l8b = quercus_utx_l8_eco1
+PATCH_SET = $(PATCH_SET_$(DESIGN))
+PATCHED_LEVELS = quercus_utx_l8_eco1 quercus_utx_l8b
 
 export QT_QPA_PLATFORM ?= offscreen
 export FLOW_HOME ?= /opt/orfs/flow
@@ -37,8 +45,9 @@ FLOW_TOOLS = $(shell $(YOSYS) -V; $(OPENROAD) -version)
 FLOW_COMMON = flow/lib/kit.tcl flow/$(DESIGN)/setup.tcl $(BASE_FLOW:%=%/setup.tcl)
 OPENROAD_COMMON = $(FLOW_COMMON) flow/lib/open.tcl
 SYNTH_INPUTS = $(RTL_FILES) $(FLOW_COMMON) flow/lib/synth.tcl
+# A level without floorplan scripts of its own takes its base level's.
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(OPENROAD_COMMON) flow/lib/floorplan.tcl \
-	flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl flow/lib/pins.tcl \
+	$(wildcard flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pin_order.tcl flow/$(DESIGN)/pdn.tcl) flow/lib/pins.tcl \
 	$(foreach script,floorplan pin_order pdn,$(BASE_FLOW:%=%/$(script).tcl))
 SCAN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) flow/lib/scan.tcl
 GLOBAL_INPUTS = $(FLOW_BUILD)/3_scan.odb $(FLOW_BUILD)/1_synth.scopes.tcl $(OPENROAD_COMMON) \
@@ -135,7 +144,7 @@ check-floorplan: $(FLOW_BUILD)/3_place.odb
 PLACE_DAMAGES = macro_overlap supply_open
 SDC_DAMAGES = sdc_unmatched sdc_unconstrained
 FLOORPLAN_DAMAGES = macro_flip pin_side channel chain_end settings utilization \
-	$(if $(filter quercus_utx_l8,$(DESIGN)),slice_column)
+	$(if $(filter quercus_utx_l8 quercus_utx_l8b,$(DESIGN)),slice_column)
 
 define selftest
 	@mkdir -p $(SELFTEST)
@@ -185,7 +194,7 @@ signoff-early-synth: $(FLOW_BUILD)/1_synth.v
 signoff-size: $(FLOW_BUILD)/1_synth.v
 	signoff run signoff/$(DESIGN).toml --only size --out build/signoff_size/$(DESIGN)
 
-signoff-bench: $(if $(ECO_START),sources)
+signoff-bench: $(if $(PATCH_SET),sources)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(TEST_CORES) --out build/signoff_bench/$(DESIGN)
 
 # The longest parts are listed first, so that make -j starts them first.
@@ -199,9 +208,13 @@ FORCE:
 # TESTS
 # The README's test command: the model's own tests, and for each level the sign-off run of the
 # bench with its mutants and coverage on the RTL. Under make -j the levels run side by side,
-# each on its share of the cores. An ECO level's own make builds its patched copy first.
-LEVELS = quercus_utx quercus_utx_l8 $(ECO_LEVELS)
+# each on its share of the cores. A patched level's own make builds its patched copy first.
+# Revision B has the ECO's RTL, bench and cases, patched from the same files, so the ECO's bench,
+# mutant and coverage runs serve it too; its own test runs the lock and design checks.
+LEVELS = quercus_utx quercus_utx_l8 $(ECO_LEVELS) quercus_utx_l8b
 LEVEL_TESTS = $(addprefix test-,$(LEVELS))
+TEST_CHECKS = lock,design,bench,mutants,coverage
+TEST_CHECKS_quercus_utx_l8b = lock,design
 TEST_CORES ?= 7
 # The level's build folder, design JSON and RTL list are taken out of the environment that this
 # make exports, so that each level's make derives its own.
@@ -214,8 +227,9 @@ model-test:
 	python3 -m pytest -q model/test_model.py
 
 $(LEVEL_TESTS): test-%:
-	$(if $(filter $(ECO_LEVELS),$*),$(LEVEL_MAKE) DESIGN=$* sources)
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(TEST_CORES) --out build/signoff_test/$*
+	$(if $(filter $(PATCHED_LEVELS),$*),$(LEVEL_MAKE) DESIGN=$* sources)
+	signoff run signoff/$*.toml --only $(or $(TEST_CHECKS_$*),$(TEST_CHECKS)) -j $(TEST_CORES) \
+		--out build/signoff_test/$*
 
 # FINAL CHECKS
 # SLVT share and pin order on the final database, and the floorplan and scan targets again. An ECO
@@ -265,7 +279,7 @@ SIGNOFF_CHECKS = scan-sim scan-sim-selftest reset-sim reset-sim-selftest check-f
 # changes has returned, because it starts from that level's final database. The target fails if
 # any level fails. SIGNOFF_RECORD names the levels whose figures the run records, so that one
 # level can be recorded without the others.
-SIGNOFF_LEVELS = quercus_utx quercus_utx_l8
+SIGNOFF_LEVELS = quercus_utx quercus_utx_l8 quercus_utx_l8b
 ifeq ($(origin DESIGN),file)
 signoff:
 	@mkdir -p build; status=0; \
@@ -288,7 +302,7 @@ signoff:
 	for level in $(SIGNOFF_LEVELS) $(ECO_LEVELS); do finish_level $$level; done; \
 	exit $$status
 else
-signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE) $(if $(ECO_START),sources $(FROZEN_TABLE))
+signoff: $(FLOW_BUILD)/6_final.gds $(PIN_TABLE) $(if $(PATCH_SET),sources) $(if $(ECO_START),$(FROZEN_TABLE))
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	for target in $(SIGNOFF_CHECKS); do \

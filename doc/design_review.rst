@@ -7,7 +7,8 @@ from L-1 on came from the runs of the design and from later changes to it. The r
 the 8-lane derivative ``quercus_utx_l8`` added DR-11 to DR-14, and the review of its
 functional ECO ``quercus_utx_l8_eco1`` (DAC rail inversion) added DR-15 to DR-22.
 Cycles in those rows count from ``n_S``, the cycle in which the time counter equals the
-start of the burst that applies a commit. Each row gives the failing case, its
+start of the burst that applies a commit. The review of revision B ``quercus_utx_l8b``
+added DR-23 to DR-26, whose tests have not run yet. Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
@@ -485,3 +486,52 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        checks passed (run ``signoff-eco1-bdc303e``).
      - the scan shift simulation through all 16 chains of the ECO's final netlist; the
        chain check of ``check-floorplan`` on its routed database
+   * - DR-23
+     - The plan kept about 1% of the cells as spares, some 630 at the derivative's size,
+       in groups in the slice columns, the spine and the west end. A spare NAND2 with its
+       inputs on a tie cell and its output open takes part in no burst, access or test,
+       and the 27 or more spare flops would be on no chain, although every flop but those
+       of the reset synchronizers is scanned.
+     - medium
+     - Revision B has no spare cells, and a later change is made as the ECO was, with new
+       cells in free sites. The cell area goal is 9,550 um2, below the ECO's 9,661.0 um2,
+       with no room kept for spares. Open until the revision's sign-off run and its scan
+       shift simulation have passed.
+     - the scan shift simulation through all 16 chains of the revision's final netlist,
+       with its flop count held to the netlist's scan flops; ``cell_area_um2`` of the
+       revision's sign-off run
+   * - DR-24
+     - The specification and the interface gave the rail inversion for
+       ``quercus_utx_l8_eco1`` alone. A check written from the interface for revision B
+       would take the derivative's map, in which 0x017 is unmapped, and expect a write of
+       0x5 there to end with ``cfg_err``. The revision takes the write, and the burst that
+       applies the next commit sends XI and YI inverted.
+     - low
+     - The sections on the rail inversion in both documents name ``quercus_utx_l8_eco1``
+       and ``quercus_utx_l8b``, and keep 0x017 unmapped in the release and the derivative.
+       Open until the revision's bench has passed.
+     - ``invert`` and ``config`` of the revision's bench
+   * - DR-25
+     - The plan locked the model's and the testbench's patches, but not the changes to the
+       case generator, which writes the ``invert`` cases in the build copy. A change there
+       could leave codes 127 and -128 out of the cases while every locked file stayed the
+       same.
+     - low
+     - The generator's changes are in ``model.patch``, which is locked together with
+       ``tb.patch``, the model and the generator before the revision's work starts. Open
+       until the revision's lock check has passed.
+     - ``signoff run --only lock`` of the revision
+   * - DR-26
+     - Power recovery leaves each path at a setup floor, and the plan took the floors from
+       the derivative's correlation of stage and sign-off slack, where every driver had
+       been sized for timing. A path from the spine into slice 0 whose x2 driver recovery
+       replaces by an x1 has about twice the driver resistance, so the same wire-load
+       error gives about twice the delay error, and the path can sign off negative at SS
+       with OCV. The post-route ECO stage repaired hold alone.
+     - medium
+     - The floors are measured per path class on a first recovered run of the revision,
+       and each is kept as a number in the level's settings with the run that gave it. The
+       post-route ECO stage repairs setup at SS as well, and it upsizes only cells that
+       recovery made smaller. Open until the revision's sign-off run has passed.
+     - setup slack at SS in both modes of the revision's sign-off run; the record of the
+       first recovered run with the measured gaps

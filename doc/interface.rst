@@ -47,6 +47,8 @@ by the chains after scan insertion.
 
 The 8-lane derivative ``quercus_utx_l8`` has the same ports and registers. Its four DAC
 rails are 64 bits wide (samples 0 to 7), so it has 452 ports against the release's 388.
+``quercus_utx_l8_eco1`` and revision B ``quercus_utx_l8b`` have the derivative's ports and
+one register more (`Rail inversion in quercus_utx_l8_eco1 and quercus_utx_l8b`_).
 
 Payload and grants
 ------------------
@@ -121,12 +123,14 @@ Address    Name                Access  Bits   Reset         Function
 The counters wrap at 2^16 and are cleared by a core reset. The RRC reset values of the
 coefficients are listed in :doc:`specification`.
 
-Rail inversion in ``quercus_utx_l8_eco1``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rail inversion in ``quercus_utx_l8_eco1`` and ``quercus_utx_l8b``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The configuration ``quercus_utx_l8_eco1``, the derivative with its rail inversion ECO, has
-the derivative's ports and map and one register more. In the release and the derivative
-0x017 is unmapped, and 0x016 and 0x01F stay unmapped in all three.
+Two levels have the derivative's ports and map and one register more: the configuration
+``quercus_utx_l8_eco1``, the derivative with its rail inversion ECO, and revision B
+``quercus_utx_l8b``, which is built by synthesis from the same patched sources and has
+exactly the same function and switching cycles. In the release and the derivative 0x017 is
+unmapped, and 0x016 and 0x01F stay unmapped in all four levels.
 
 =========  ==================  ======  =====  ============  ==================================================
 Address    Name                Access  Bits   Reset         Function

@@ -737,19 +737,21 @@ DAC rail inversion ECO
 
 The configuration ``quercus_utx_l8_eco1`` is the 8-lane derivative with one functional
 change, made as an ECO on the derivative's signed-off database. It lets the chip swap the
-differential pair of any of the four DAC rails in its package or board routing. This
-section applies to ``quercus_utx_l8_eco1`` only. The release and the derivative have no
-such register, and every other rule of this specification holds for the ECO as for the
-derivative.
+differential pair of any of the four DAC rails in its package or board routing. Revision B
+``quercus_utx_l8b`` has exactly the same function, register map and switching cycles,
+built by synthesis from the same patched sources (`Revision B`_). This section applies
+to ``quercus_utx_l8_eco1`` and ``quercus_utx_l8b``. The release and the derivative have no
+such register, and 0x017 is unmapped in them. Every other rule of this specification holds
+for both levels as for the derivative.
 
 An offset-binary DAC turns the code ``c`` into level ``c + 128`` of 0 to 255, and a
 swapped pair turns level ``n`` into ``255 - n``. The ones' complement ``~c`` has level
 ``127 - c``, which the swapped pair turns back into ``c + 128``. A rail whose pair is
 swapped is therefore sent inverted.
 
-The ECO's RTL is the derivative's with a patch to the register block, the framer, the lane
-slice, the formatter and the slice loop of ``quercus_utx``. The build applies the patch to a
-copy in the ECO's build folder, and the frozen RTL stays as it is.
+The RTL of both levels is the derivative's with a patch to the register block, the framer,
+the lane slice, the formatter and the slice loop of ``quercus_utx``. The build applies the
+patch to a copy in each level's own build folder, and the frozen RTL stays as it is.
 
 Rail inversion register
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -775,9 +777,9 @@ Within a burst, every code ``D`` of a rail whose bit is set is sent as ``~D``, w
 and saturated code of `Rotator and output formatter`_. Outside a burst every code is 0 and ``dac_burst`` is low, whatever the
 setting.
 
-Each lane slice has one XOR gate per code bit between the formatter's spare stage and the
-DAC register, ahead of the register's valid gating, and the DAC port stays registered. The
-four active bits drive the 256 gates, each bit the 64 gates of its rail across the eight
+In the RTL each lane slice has one XOR per code bit between the formatter's spare stage and
+the DAC register, ahead of the register's valid gating, and the DAC port stays registered.
+The four active bits drive the 256 XORs, each bit the 64 of its rail across the eight
 slices. The latencies stay as they are, 12 cycles from the grant start to the first DAC word
 and 13 cycles for a frequency word.
 
@@ -845,6 +847,97 @@ Synthesis merges the load line's first stage with ``done_seen``, which takes ``c
 under the same reset, so the netlist has 17 new flops.
 They are clocked by ``clk_core`` without a clock gate. The shadow copy, the staging
 register and the active bits take a new value through a data enable (a mux), so that each
-flop can hang on an ungated leaf of the clock tree near it. The new flops are scan flops
-stitched into the nearest core chain, 0 to 14, and never into chain 15 of the
-configuration domain.
+flop can hang on an ungated leaf of the clock tree near it. The new flops are scan flops in
+core chains 0 to 14, and never in chain 15 of the configuration domain. The ECO stitches
+each into the nearest core chain, while revision B stitches them by location with every
+other core flop.
+
+Revision B
+----------
+
+Revision B, ``quercus_utx_l8b``, is the next tape-out of the derivative. It builds the
+function of ``quercus_utx_l8_eco1`` again from synthesis, so that the rail inversion lies in
+the base layers, and it gives back the hold and power margin that the first layout spent.
+The released levels and their flows do not change. The function is the ECO's, and only
+the implementation differs:
+
+* The RTL is built from the ECO's patched sources with no other change
+  (`DAC rail inversion ECO`_), and the top module is ``quercus_utx_l8``. The model, the
+  testbench with its ten runs and the cases are the ECO's.
+* The outline of 286.20 by 71.55 um, the ports, pins and pin order, the macro places, the
+  slice columns, the power grid and the constraint files are the derivative's. The revision
+  is therefore a drop-in for the chip, with the same LEF footprint and the derivative's pin
+  table.
+* Hold is repaired with a margin for each path class and again after detailed routing
+  (`Hold margins`_), in place of one margin for the whole block.
+* Power is recovered by downsizing after the clock tree and after global route, down to a
+  measured setup floor for each path class (`Setup floors for power recovery`_), and by
+  fewer hold buffers.
+* There are no spare cells. Every cell serves the function and every flop but those of the
+  reset synchronizers is on a scan chain. We make a later change as the ECO was made, with
+  new cells in free sites.
+
+The specification's limits for the revision are the derivative's, with its bench goals and
+die area, and two goals more:
+
+=============================  =================  ==========================================
+Figure                         Limit              ``quercus_utx_l8_eco1``, run
+                                                  ``signoff-eco1-bdc303e``
+=============================  =================  ==========================================
+power at TT, ``workload`` run  at most 48.5 mW    49.29 mW, macros 24.96 (estimate)
+cell area                      at most 9,550 um2  9,661.0 um2
+=============================  =================  ==========================================
+
+The macro power rests on the fakeram views and does not change with the implementation,
+so the 0.79 mW must come from the 24.33 mW outside the macros.
+
+Hold margins
+~~~~~~~~~~~~
+
+The derivative raised its hold margin from 15 to 22 ps for the whole block, to mend a miss
+of 0.255 fs at FF on one input port path (:doc:`design_review`, row L-17). Its repair then
+added 2,112 hold buffers after the clock tree and 61 after global route (run
+``signoff-l8-ff9f415``).
+
+The revision gives each path class a margin of its own. The margin of a class is the worst
+difference that we measure, on the derivative's or the ECO's databases, between a stage's
+hold slack (after the clock tree and after global route) and the sign-off's slack on
+extracted parasitics, plus a cushion. Input port paths get their own margin, so that a port
+path no longer raises the whole block. Whatever still misses after detailed routing is
+repaired by the ECO stage on extracted parasitics, at SS and FF in both modes.
+
+=============================  ===========  ====================
+Path class                     Margin (ps)  Run
+=============================  ===========  ====================
+scan links                     TBD          TBD
+flop to flop within a slice    TBD          TBD
+spine                          TBD          TBD
+input ports                    TBD          TBD
+macro pins                     TBD          TBD
+=============================  ===========  ====================
+
+Setup floors for power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``repair_timing -recover_power`` runs after the clock tree and after global route, and
+downsizes cells on paths whose setup slack at SS stays above the floor of their class. A
+downsized driver has more resistance, so the same error in the estimated wire load gives a
+larger delay error at sign-off than it did in the derivative, whose drivers were never
+recovered. The derivative's correlation therefore cannot set the floors. We measure them
+per path class on a first recovered run of the revision, as the gap between each stage's
+setup slack at SS and the sign-off's, and keep each in the level's settings with the run
+that gave it.
+
+=============================  ===========  ====================
+Path class                     Margin (ps)  Run
+=============================  ===========  ====================
+scan links                     TBD          TBD
+flop to flop within a slice    TBD          TBD
+spine                          TBD          TBD
+input ports                    TBD          TBD
+macro pins                     TBD          TBD
+=============================  ===========  ====================
+
+The post-route ECO stage repairs setup at SS as well as hold, and it upsizes only cells that
+recovery made smaller. The power work moves no cell to a faster threshold voltage, and the
+SLVT share is still reported against its cap of 25% of cells.

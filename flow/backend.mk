@@ -3,18 +3,30 @@
 
 ROUTE_THREADS ?= 8
 export ROUTE_THREADS
+# Every stage that runs the detailed router waits for a route slot.
+ROUTE_SLOT = flow/lib/route_slot.sh
 KLAYOUT ?= klayout
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BACKEND_COMMON = $(OPENROAD_COMMON) flow/lib/corners.tcl $(FUNC_SDC)
 # A derivative's stage settings source its base level's.
 BASE_SETTINGS = $(foreach script,$(1),$(BASE_FLOW:%=%/$(script).tcl))
 
+# A level that recovers power does so in a stage of its own after the clock tree and after global
+# route, and the next stage starts from the recovered database.
+RECOVERY_LEVELS = quercus_utx_l8b
+RECOVERY = $(filter $(RECOVERY_LEVELS),$(DESIGN))
+GLOBAL_ROUTE_START = $(FLOW_BUILD)/$(if $(RECOVERY),4_recover,4_cts).odb
+ROUTE_START = $(FLOW_BUILD)/$(if $(RECOVERY),5_recover,5_global).odb
+
 CTS_INPUTS = $(FLOW_BUILD)/3_place.odb $(BACKEND_COMMON) flow/lib/cts.tcl flow/$(DESIGN)/cts.tcl $(call BASE_SETTINGS,cts)
-GLOBAL_ROUTE_INPUTS = $(FLOW_BUILD)/4_cts.odb $(BACKEND_COMMON) flow/lib/global_route.tcl \
+RECOVERY_INPUTS = $(BACKEND_COMMON) flow/lib/recover.tcl flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl \
+	$(call BASE_SETTINGS,cts route)
+GLOBAL_ROUTE_INPUTS = $(GLOBAL_ROUTE_START) $(BACKEND_COMMON) flow/lib/global_route.tcl \
 	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,cts route)
-ROUTE_INPUTS = $(FLOW_BUILD)/5_global.odb $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl \
+ROUTE_INPUTS = $(ROUTE_START) $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl \
 	$(call BASE_SETTINGS,route)
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/lib/eco_extracted.tcl \
+	flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
 	flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,eco cts route)
 FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \
@@ -31,7 +43,7 @@ GDS_INPUTS = $(FLOW_BUILD)/6_final.def $(GDS_CELLS) $(GDS_LEFS) $(PLATFORM_DIR)/
 .PHONY: cts global-route route eco final gds views
 
 cts: $(FLOW_BUILD)/4_cts.odb
-global-route: $(FLOW_BUILD)/5_global.odb
+global-route: $(if $(RECOVERY),$(FLOW_BUILD)/5_recover.odb,$(FLOW_BUILD)/5_global.odb)
 route: $(FLOW_BUILD)/5_route.odb
 eco: $(FLOW_BUILD)/5_eco.odb
 final: gds views
@@ -52,18 +64,32 @@ $(FLOW_BUILD)/5_global.md5: $(GLOBAL_ROUTE_INPUTS) FORCE
 $(FLOW_BUILD)/5_global.odb: $(FLOW_BUILD)/5_global.md5
 	$(call run_stage,$(OPENROAD_RUN) flow/lib/global_route.tcl,5_global)
 
+ifneq ($(RECOVERY),)
+$(FLOW_BUILD)/4_recover.md5: $(FLOW_BUILD)/4_cts.odb $(RECOVERY_INPUTS) FORCE
+	$(call content_stamp,$(FLOW_BUILD)/4_cts.odb $(RECOVERY_INPUTS))
+
+$(FLOW_BUILD)/4_recover.odb: $(FLOW_BUILD)/4_recover.md5
+	$(call run_stage,RECOVERY_STAGE=4_cts $(OPENROAD_RUN) flow/lib/recover.tcl,4_recover)
+
+$(FLOW_BUILD)/5_recover.md5: $(FLOW_BUILD)/5_global.odb $(RECOVERY_INPUTS) FORCE
+	$(call content_stamp,$(FLOW_BUILD)/5_global.odb $(RECOVERY_INPUTS))
+
+$(FLOW_BUILD)/5_recover.odb: $(FLOW_BUILD)/5_recover.md5
+	$(call run_stage,RECOVERY_STAGE=5_global $(OPENROAD_RUN) flow/lib/recover.tcl,5_recover)
+endif
+
 $(FLOW_BUILD)/5_route.md5: $(ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ROUTE_INPUTS))
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.md5
-	$(call run_stage,$(OPENROAD_RUN) flow/lib/route.tcl,5_route)
+	$(call run_stage,$(ROUTE_SLOT) $(OPENROAD_RUN) flow/lib/route.tcl,5_route)
 
 # Fixes on the routed database: clock sinks far from their leaf driver.
 $(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS))
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.md5
-	$(call run_stage,$(OPENROAD_RUN) flow/lib/eco.tcl,5_eco)
+	$(call run_stage,$(ROUTE_SLOT) $(OPENROAD_RUN) flow/lib/eco.tcl,5_eco)
 endif
 
 $(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE

@@ -1,7 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/cts.tcl
-source flow/$design/eco.tcl
+source flow/$::env(DESIGN)/cts.tcl
+source flow/$::env(DESIGN)/eco.tcl
 
 # INPUTS
 # Another database and moves report can be given for the self-test.

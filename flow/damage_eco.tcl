@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-source flow/$design/eco.tcl
+source flow/$::env(DESIGN)/eco.tcl
 
 # Damage for the ECO check's self-test: the moves that the stage made when it compared the fanout
 # with each leaf as it stood before any move and never estimated the slew. At a reach of 17 um on

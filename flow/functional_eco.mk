@@ -2,20 +2,20 @@
 # An ECO level builds from a copy of the RTL, model, testbench and cases with its patches from
 # eco/LEVEL applied, and its stages start from the final database of the level that it changes.
 
-ifneq ($(ECO_START),)
+# A patched level that is no ECO, such as revision B, takes the patched copy and its cases alone
+# and builds through every stage of the flow from synthesis.
+
+ifneq ($(PATCH_SET),)
 
 ECO_SOURCE = $(FLOW_BUILD)/src
-ECO_PATCHES = $(sort $(wildcard eco/$(DESIGN)/*.patch))
+ECO_PATCHES = $(sort $(wildcard eco/$(PATCH_SET)/*.patch))
 ECO_ORIGINALS = $(shell find rtl model tb tests/cases -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
 ECO_CASES = $(ECO_SOURCE)/tests/cases/lanes8/invert
 ECO_CASE_COMMAND = python3 $(ECO_SOURCE)/model/gen_cases.py --lanes 8 --out $(ECO_SOURCE)/tests/cases/lanes8 invert
 
-.PHONY: sources eco-splice eco-place eco-repair frozen-table
+.PHONY: sources
 
 sources: $(ECO_SOURCE)/patch.log $(ECO_CASES)/expect.txt
-eco-splice: $(FLOW_BUILD)/eco_1_splice.odb
-eco-place: $(FLOW_BUILD)/eco_2_place.odb
-eco-repair: $(FLOW_BUILD)/eco_3_repair.odb
 
 # PATCHED COPY
 # Each patch is tried with --dry-run before it is applied, and must apply exactly: no fuzz and
@@ -26,7 +26,7 @@ $(FLOW_BUILD)/src.md5: $(ECO_ORIGINALS) $(ECO_PATCHES) FORCE
 PATCH = patch -d $(ECO_SOURCE).new -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch
 
 $(ECO_SOURCE)/patch.log: $(FLOW_BUILD)/src.md5
-	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/$(DESIGN)"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "no patches in eco/$(PATCH_SET)"; exit 1; }
 	@rm -rf $(ECO_SOURCE) $(ECO_SOURCE).new
 	@mkdir -p $(ECO_SOURCE).new
 	@cp --parents $(ECO_ORIGINALS) $(ECO_SOURCE).new/
@@ -46,6 +46,16 @@ $(ECO_CASES)/stim.txt $(ECO_CASES)/payload.hex $(ECO_CASES)/expect.txt &: $(ECO_
 	@echo "$(ECO_CASE_COMMAND)"
 	@$(ECO_CASE_COMMAND) > $(FLOW_BUILD)/logs/cases.log 2>&1 \
 		|| { cat $(FLOW_BUILD)/logs/cases.log; echo "the patched model did not write the cases"; exit 1; }
+
+endif
+
+ifneq ($(ECO_START),)
+
+.PHONY: eco-splice eco-place eco-repair frozen-table
+
+eco-splice: $(FLOW_BUILD)/eco_1_splice.odb
+eco-place: $(FLOW_BUILD)/eco_2_place.odb
+eco-repair: $(FLOW_BUILD)/eco_3_repair.odb
 
 # ECO STAGES
 # Every stage reads the settings and procedures of the level's own flow folder. The placement
@@ -86,7 +96,7 @@ $(FLOW_BUILD)/5_eco.md5: $(ECO_ROUTE_INPUTS) FORCE
 	$(call content_stamp,$(ECO_ROUTE_INPUTS))
 
 $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/reports/5_eco.txt &: $(FLOW_BUILD)/5_eco.md5
-	$(call run_stage,$(OPENROAD_RUN) flow/$(DESIGN)/route.tcl,5_eco)
+	$(call run_stage,$(ROUTE_SLOT) $(OPENROAD_RUN) flow/$(DESIGN)/route.tcl,5_eco)
 
 # FROZEN TABLE
 # The exceptions of [frozen] are the ECO's new registers, which hang on the clock tree. The

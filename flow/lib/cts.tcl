@@ -1,6 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/cts.tcl
+source flow/$::env(DESIGN)/cts.tcl
 read_corner_libraries
 read_db $out/3_place.odb
 set block [ord::get_db_block]
@@ -29,7 +29,8 @@ if {[llength $sram_clocks] != 2 * [llength [find_macros]]} {
 }
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+    {*}$clock_tree_options
 
 # SRAM LEAF BUFFERS
 proc center_of {box} {

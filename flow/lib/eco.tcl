@@ -1,8 +1,8 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/route.tcl
-source flow/$design/cts.tcl
-source flow/$design/eco.tcl
+source flow/$::env(DESIGN)/route.tcl
+source flow/$::env(DESIGN)/cts.tcl
+source flow/$::env(DESIGN)/eco.tcl
 read_corner_libraries
 read_db $out/5_route.odb
 set block [ord::get_db_block]
@@ -275,6 +275,10 @@ if {[llength $changes]} {
 set report [open $out/reports/5_eco.hold.txt w]
 puts $report [join $hold_buffers \n]
 close $report
+
+if {$repair_after_extraction} {
+    source flow/lib/eco_extracted.tcl
+}
 
 # REPORTS
 set violations 0

@@ -1,9 +1,9 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/cts.tcl
-source flow/$design/route.tcl
+source flow/$::env(DESIGN)/cts.tcl
+source flow/$::env(DESIGN)/route.tcl
 read_corner_libraries
-read_db $out/4_cts.odb
+read_db $out/$global_route_start.odb
 set block [ord::get_db_block]
 read_constraints
 set_parasitics

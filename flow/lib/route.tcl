@@ -1,7 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/route.tcl
-read_db $out/5_global.odb
+source flow/$::env(DESIGN)/route.tcl
+read_db $out/$route_start.odb
 if {![grt::have_routes]} {
     error "the database holds no global routes"
 }

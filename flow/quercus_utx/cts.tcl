@@ -4,7 +4,9 @@
 # to the 5% derate.
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_macro_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers [list $clock_buffer]
 set clock_wire_layer M5                     ;# 19 ohm/um against the kit's 51 for clock wires
+set clock_tree_options {}
 
 # REPAIR MARGINS
 # Extraction after routing found slews up to a third over those on the global routes.

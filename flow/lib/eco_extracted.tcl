@@ -1,0 +1,159 @@
+# REPAIR ON EXTRACTED PARASITICS
+# Setup at SS and hold at SS and FF, in both modes, are judged on the routed wires. The kit's
+# technology LEF gives the cuts no resistance, so they take the values of the kit's RC settings
+# before extraction, as the estimates of earlier stages do.
+proc cut_resistances {} {
+    global platform_dir
+    set file [open $platform_dir/setRC.tcl]
+    set cuts {}
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> layer kohms]} {
+            dict set cuts $layer [expr {1000.0 * $kohms}]
+        }
+    }
+    close $file
+    if {![dict size $cuts]} {
+        error "no cut resistance in $platform_dir/setRC.tcl"
+    }
+    return $cuts
+}
+
+proc extract_routed {name} {
+    global out corners platform_dir
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$name.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/$name.spef
+    }
+}
+
+proc figure {figures key} {
+    if {![dict exists $figures $key]} {
+        error "no figure $key"
+    }
+    dict get $figures $key
+}
+
+dict for {layer ohms} [cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_routed 5_eco.extracted
+set extracted_before [slack_figures]
+write_figures 5_eco.extracted_before $extracted_before
+
+set setup_miss [expr {[figure $extracted_before setup_wns_ss_ps] < $eco_setup_target}]
+set hold_miss 0
+foreach key {hold_wns_ss_ps hold_wns_ff_ps scan_hold_wns_ss_ps scan_hold_wns_ff_ps} {
+    if {[figure $extracted_before $key] < $eco_hold_target} {
+        set hold_miss 1
+    }
+}
+
+set upsized {}
+set extracted_hold_buffers {}
+if {$setup_miss || $hold_miss} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    remove_fillers
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+
+    # SETUP
+    # Only the cells that power recovery made smaller may grow again, and no path gets buffers.
+    if {$setup_miss} {
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[odb::dbStringProperty_find $inst recovered_from] eq "NULL" && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
+            }
+        }
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+            -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
+        foreach inst $held {
+            $inst setDoNotTouch 0
+        }
+    }
+
+    # HOLD
+    if {$hold_miss} {
+        set hold_before {}
+        foreach inst [$block getInsts] {
+            dict set hold_before $inst 1
+        }
+        repair_hold $eco_hold_margin
+        foreach inst [$block getInsts] {
+            if {![dict exists $hold_before $inst]} {
+                lappend extracted_hold_buffers [$inst getName]
+            }
+        }
+    }
+
+    # LEGALIZATION AND NETS
+    set changed {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters $inst]} {
+            lappend changed $inst
+        } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+            lappend upsized [list [$inst getName] [dict get $masters $inst] [[$inst getMaster] getName]]
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set touched $net 1
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
+
+    set fillers {}
+    foreach flavour $place_flavours {
+        foreach cell $fill_cells {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fillers
+    check_placement -verbose
+    global_connect
+
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    if {![design_is_routed]} {
+        save_stage 5_eco_failed
+        error "nets are left unrouted"
+    }
+    extract_routed 5_eco.extracted
+}
+
+set report [open $out/reports/5_eco.extracted.txt w]
+foreach line $upsized {
+    puts $report "upsized [join $line { }]"
+}
+foreach name $extracted_hold_buffers {
+    puts $report "hold buffer $name"
+}
+close $report
+write_figures 5_eco.extracted_after [concat [slack_figures] \
+    [list eco_cells_upsized [llength $upsized] eco_extracted_hold_buffers [llength $extracted_hold_buffers]]]

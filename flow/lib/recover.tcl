@@ -1,0 +1,95 @@
+source flow/lib/open.tcl
+source flow/lib/corners.tcl
+source flow/$::env(DESIGN)/cts.tcl
+source flow/$::env(DESIGN)/route.tcl
+set stage $::env(RECOVERY_STAGE)
+set name [dict get {4_cts 4_recover 5_global 5_recover} $stage]
+read_corner_libraries
+read_db $out/$stage.odb
+set block [ord::get_db_block]
+read_constraints
+set_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_dont_use [restricted_cells]
+
+# POWER RECOVERY
+# Recovery runs in a session of its own, because repair_timing -recover_power stopped with
+# Signal 11 in RecoverPower after the tree's repairs in the clock-tree session. Only the cells
+# that it changes and the hold buffers after it move in legalization.
+proc estimate {} {
+    global stage
+    if {$stage eq "4_cts"} {
+        estimate_parasitics -placement
+    } else {
+        estimate_parasitics -global_routing
+    }
+}
+
+estimate
+write_figures $name.before [slack_figures]
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells $inst [[$inst getMaster] getName]
+}
+if {$stage eq "5_global"} {
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+}
+if {![recover_power $stage]} {
+    error "no recovery floors for $stage"
+}
+estimate
+repair_hold $hold_margin
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $inst]
+            && [dict get $cells $inst] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+if {$stage eq "5_global"} {
+    global_route -end_incremental -congestion_report_file $out/reports/5_recover.congestion.rpt
+}
+estimate
+
+# REPORTS
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells $inst]} {
+        incr added
+    }
+}
+set figures [concat [slack_figures] [cell_figures] [list cells_added_after_recovery $added]]
+write_figures $name $figures
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/$name.setup.txt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/$name.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/$name.electrical.txt
+
+# TIMING GATE
+if {$stage eq "5_global"} {
+    set misses {}
+    foreach {key value} $figures {
+        if {[regexp {^setup_wns_ss_ps$} $key] && $value < $route_setup_floor} {
+            lappend misses "$key $value"
+        }
+        if {[regexp {^(scan_)?hold_wns_\w+_ps$} $key] && $value < $route_hold_floor} {
+            lappend misses "$key $value"
+        }
+    }
+    if {[llength $misses]} {
+        save_stage 5_recover_failed
+        error "timing after recovery is outside the floors for detailed routing: [join $misses {, }]"
+    }
+}
+
+save_stage $name
