@@ -260,6 +260,7 @@ include tb/assert.mk
 include flow/clock.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/recovery.mk
 
 # SIGN-OFF
 # The whole flow to GDS, the sign-off run in both modes and the project's own checks. Every part

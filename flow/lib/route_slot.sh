@@ -1,9 +1,9 @@
 #!/bin/bash
 # Runs a command in one of the machine's detailed-route slots. A detailed route of the 8-lane
-# levels takes about 22 GB, and three at once ran a 48 GiB machine out of memory, so make signoff
-# keeps to ROUTE_SLOTS of them, whatever the levels' makes run beside each other.
+# levels takes about 22 GB, and three at once ran a 48 GiB machine out of memory, so the machine
+# keeps to ROUTE_SLOTS of them, whatever makes and checkouts run beside each other.
 slots=${ROUTE_SLOTS:-2}
-folder=${ROUTE_SLOT_DIR:-build/.route_slots}
+folder=${ROUTE_SLOT_DIR:-/tmp/quercus_utx.route_slots}
 mkdir -p "$folder"
 
 while true; do

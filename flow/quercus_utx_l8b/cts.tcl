@@ -1,19 +1,25 @@
 source flow/quercus_utx_l8/cts.tcl
+source flow/lib/recovery.tcl
 
 # CLOCK TREE
-# The derivative's tree clustered its register sinks ten to a BUFx12 leaf and spent 5.3 mW of
-# the workload's power (run signoff-eco1-bdc303e), more than half of it in the leaves behind the
-# slice clock gates. Larger clusters give each leaf buffer the load it is sized for.
+# The derivative's tree spent 5.3 mW of the workload's power (run signoff-eco1-bdc303e), 3.9 mW
+# of it in its 496 BUFx12 leaves. Clusters of up to 20 sinks within 60 um took the tree from 729
+# buffers to 538 in a trial on the revision's placement.
 set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 60}
 if {[info exists ::env(TRIAL_CLOCK_TREE_OPTIONS)]} {
     set clock_tree_options $::env(TRIAL_CLOCK_TREE_OPTIONS)
 }
 
 # HOLD
-set hold_margin 10                          ;# ps
-set input_hold_margin 22                    ;# ps, paths from the input ports
-set input_hold_cell BUFx2_ASAP7_75t_R
-set input_hold_rounds 4
+# Margins from the difference between each stage's hold slack at FF and the sign-off's on the
+# derivative's endpoints that its repair had to raise (record recovery-baseline): the first
+# percentile of that difference plus 3 ps for register paths, the worst difference plus 3 ps at
+# global route for input ports and macro pins. Misses after routing are repaired on extracted
+# parasitics by the ECO stage.
+set hold_margin 11                          ;# ps, scan links and register to register
+set hold_class_margins {input 26 macro 23}  ;# ps
+set hold_class_cell BUFx2_ASAP7_75t_R
+set hold_class_rounds 4
 
 # POWER RECOVERY
 # Setup floors at SS by path class, in ps.
