@@ -138,8 +138,44 @@ if {$setup_miss || $hold_miss} {
     check_placement -verbose
     global_connect
 
+    # A detailed route on the routed block can stop with DRT-1231 on a pin that no change
+    # touched, as the ECO's did. Such a pin's net loses its wires and global routes, and the
+    # route starts again.
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        set transcript $out/reports/5_eco.route_$attempt.log
+        set command [list detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations \
+            -verbose 1]
+        if {![catch {tee -file $transcript $command} message]} {
+            break
+        }
+        set file [open $transcript]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {![llength $pins] || $attempt >= $eco_route_attempts} {
+            error "detailed route failed: $message"
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> cell terminal]
+                    || [set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $cell]]]] eq "NULL"} {
+                error "no pin $pin to free"
+            }
+            set net [[$inst findITerm $terminal] getNet]
+            dict set touched $net 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+        }
+        global_route -end_incremental -congestion_report_file $out/reports/5_eco.congestion.rpt
+    }
     if {![design_is_routed]} {
         save_stage 5_eco_failed
         error "nets are left unrouted"

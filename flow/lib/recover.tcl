@@ -14,9 +14,8 @@ set_dont_use $dont_use
 set_dont_use [restricted_cells]
 
 # POWER RECOVERY
-# Recovery runs in a session of its own, because repair_timing -recover_power stopped with
-# Signal 11 in RecoverPower after the tree's repairs in the clock-tree session. Only the cells
-# that it changes and the hold buffers after it move in legalization.
+# Recovery runs in a session of its own after each stage's repairs. Only the cells that it
+# changes and the hold buffers after it move in legalization.
 proc estimate {} {
     global stage
     if {$stage eq "4_cts"} {

@@ -19,16 +19,26 @@ proc repair_hold {margin} {
 # extraction than paths between registers, so a level can give them margins of their own. Each
 # endpoint of such a path below its margin gets a delay buffer ahead of its pin, round after
 # round.
-proc class_paths {class margin} {
-    set macros [get_cells -quiet [lmap inst [find_macros] {$inst getName}]]
+# The timer frees the path ends of one search at the next, so each search's endpoints are read
+# before the next one.
+proc class_endpoints {class margin} {
+    set macros [get_cells [lmap inst [find_macros] {$inst getName}]]
     set options [list -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
     switch $class {
-        input { return [find_timing_paths -from [all_inputs -no_clocks] {*}$options] }
-        macro {
-            return [concat [find_timing_paths -to $macros {*}$options] [find_timing_paths -from $macros {*}$options]]
+        input { set searches [list [list -from [all_inputs -no_clocks]]] }
+        macro { set searches [list [list -to $macros] [list -from $macros]] }
+        default { error "no hold class $class" }
+    }
+    set ends {}
+    foreach search $searches {
+        foreach path_end [find_timing_paths {*}$search {*}$options] {
+            set pin [get_property $path_end endpoint]
+            if {![$pin is_top_level_port]} {
+                dict set ends [get_full_name $pin] $pin
+            }
         }
     }
-    error "no hold class $class"
+    return $ends
 }
 
 proc repair_class_hold {class margin} {
@@ -37,13 +47,7 @@ proc repair_class_hold {class margin} {
         set hold_class_buffers 0
     }
     for {set round 1} {$round <= $hold_class_rounds} {incr round} {
-        set ends {}
-        foreach path_end [class_paths $class $margin] {
-            set pin [get_property $path_end endpoint]
-            if {![$pin is_top_level_port]} {
-                dict set ends [get_full_name $pin] $pin
-            }
-        }
+        set ends [class_endpoints $class $margin]
         if {![dict size $ends]} {
             return
         }
@@ -123,7 +127,10 @@ proc recover_power {stage} {
     foreach inst [$block getInsts] {
         dict set masters $inst [[$inst getMaster] getName]
     }
+    # Recovery stops with Signal 11 unless the power analysis has run in the session first.
+    report_power -corner ss > $out/reports/$stage.power_before_recovery.txt
     repair_timing -recover_power 100 -setup_margin $lowest -verbose
+    report_power -corner ss > $out/reports/$stage.power_after_recovery.txt
     foreach inst [dict keys $held] {
         $inst setDoNotTouch 0
     }

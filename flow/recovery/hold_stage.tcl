@@ -1,6 +1,6 @@
 source flow/lib/open.tcl
 source flow/lib/corners.tcl
-source flow/$design/cts.tcl
+source flow/$::env(DESIGN)/cts.tcl
 source flow/recovery/endpoints.tcl
 
 set stage $::env(RECOVERY_STAGE)
@@ -46,13 +46,7 @@ set_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
 
 # PARASITICS
-if {$stage eq "4_cts"} {
-    estimate_parasitics -placement
-} elseif {[grt::have_routes]} {
-    estimate_parasitics -global_routing
-} else {
-    error "$database holds no global routes"
-}
+estimate_stage_parasitics $stage $database
 
 # The repair saw the scan inputs and the functional inputs at once, with the test controls free.
 free_test_controls
@@ -80,7 +74,7 @@ if {!$unrepaired} {
 # ENDPOINTS
 set table [open $::env(RECOVERY_TABLE) w]
 foreach corner $corners {
-    write_endpoints $table $corner $corner
+    write_endpoints $table $corner hold $corner
     puts "worst hold slack at $corner: [format %.2f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]] ps"
 }
 close $table

@@ -24,6 +24,14 @@ KIND_NAMES = {
     "hold": "hold buffers",
     "macro": "macros",
 }
+SETUP_CLASSES = ["input", "output", "macro", "slice", "spine"]
+SETUP_CLASS_NAMES = {
+    "input": "input ports",
+    "output": "output ports",
+    "macro": "macro pins",
+    "slice": "flop to flop in a slice",
+    "spine": "spine",
+}
 SLICE = re.compile(r"^u_utx\.g_slice\[(\d+)\]\.")
 UNIT = re.compile(r"^u_utx\.u_([A-Za-z0-9_]+?)\.")
 
@@ -59,6 +67,10 @@ def classify(endpoint, end_cell, start, start_cell):
         return "input"
     if end_cell.startswith("fakeram") or start_cell.startswith("fakeram"):
         return "macro"
+    return slice_or_spine(endpoint, start)
+
+
+def slice_or_spine(endpoint, start):
     end_slice = SLICE.match(endpoint)
     start_slice = SLICE.match(start)
     if end_slice and start_slice and end_slice.group(1) == start_slice.group(1):
@@ -66,12 +78,23 @@ def classify(endpoint, end_cell, start, start_cell):
     return "spine"
 
 
+# Same order as path_class of the flow's power recovery
+def classify_setup(endpoint, end_cell, start, start_cell):
+    if start_cell == "port":
+        return "input"
+    if end_cell == "port":
+        return "output"
+    if end_cell.startswith("fakeram") or start_cell.startswith("fakeram"):
+        return "macro"
+    return slice_or_spine(endpoint, start)
+
+
 # Worst path per endpoint, keyed by corner and endpoint pin
-def read_endpoints(path):
+def read_endpoints(path, classifier=classify):
     found = {}
     for corner, slack, endpoint, end_cell, start, start_cell in read_rows(path, 6):
         key = (corner.lower(), endpoint)
-        value = (float(slack), classify(endpoint, end_cell, start, start_cell))
+        value = (float(slack), classifier(endpoint, end_cell, start, start_cell))
         if key not in found or value[0] < found[key][0]:
             found[key] = value
     return found
@@ -110,20 +133,8 @@ def number(value, digits=1):
     return f"{value:,.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--work", required=True, type=pathlib.Path)
-    parser.add_argument("--signoff", required=True, type=pathlib.Path)
-    parser.add_argument("--power", required=True, type=pathlib.Path)
-    parser.add_argument("--limit", type=float, default=60.0)
-    parser.add_argument("--cushion", type=float, default=3.0)
-    parser.add_argument("--margin", type=float, default=22.0)
-    parser.add_argument("--macro-power", type=float, default=2.0)
-    arguments = parser.parse_args()
-    work = arguments.work
-    output = []
-
-    # SIGN-OFF SLACK
+# Functional endpoints from the functional runs, scan links from the shift runs
+def hold_signoff(work, folder, output):
     signoff = {}
     checks = []
     for corner in CORNERS:
@@ -131,7 +142,7 @@ def main():
             name = f"{corner.upper()}_{mode}"
             found = read_endpoints(work / f"hold_signoff_{name}.tsv")
             mine = min(slack for slack, _ in found.values())
-            theirs = report_worst(arguments.signoff / "timing" / mode / corner.upper() / "hold.rpt")
+            theirs = report_worst(folder / "timing" / mode / corner.upper() / "hold.rpt")
             checks.append([corner.upper(), mode, number(mine, 2), number(theirs, 1),
                            "yes" if abs(mine - theirs) < 0.06 else "no"])
             for (_, endpoint), (slack, kind) in found.items():
@@ -142,11 +153,13 @@ def main():
     if any(row[-1] == "no" for row in checks):
         print("".join(output))
         fail("measured worst hold slack differs from sign-off's report")
+    return signoff
 
-    # GAP PER CLASS
+
+def hold_gaps(work, stages, signoff, limit, output):
     stage_slack = {}
     unmatched = collections.Counter()
-    for stage in STAGES:
+    for stage in stages:
         stage_slack[stage] = read_endpoints(work / f"hold_{stage}.tsv")
         rows = []
         for corner in CORNERS:
@@ -156,17 +169,17 @@ def main():
                 if key_corner != corner:
                     continue
                 if (corner, endpoint) not in signoff:
-                    if slack < arguments.limit:
+                    if slack < limit:
                         unmatched[(stage, corner)] += 1
                     continue
                 final, kind = signoff[(corner, endpoint)]
-                if slack >= arguments.limit and final >= arguments.limit:
+                if slack >= limit and final >= limit:
                     continue
                 gaps[kind].append(final - slack)
                 for index, bound in enumerate([0.0, 5.0, 10.0]):
                     close[kind][index] += final < bound
             for (key_corner, endpoint), (final, kind) in signoff.items():
-                if key_corner == corner and final < arguments.limit and (corner, endpoint) not in stage_slack[stage]:
+                if key_corner == corner and final < limit and (corner, endpoint) not in stage_slack[stage]:
                     unmatched[(stage, corner)] += 1
             for kind in CLASSES:
                 values = gaps[kind]
@@ -175,11 +188,102 @@ def main():
                     continue
                 rows.append([corner.upper(), CLASS_NAMES[kind], len(values), number(sum(values) / len(values)),
                              number(min(values)), number(percentile(values, 0.05)), number(max(values)), *close[kind]])
-        output.append(f"\nGap of sign-off hold slack less {stage} slack (ps), endpoints below {arguments.limit:g} ps at either\n\n")
+        output.append(f"\nGap of sign-off hold slack less {stage} slack (ps), endpoints below {limit:g} ps at either\n\n")
         output.append(table(["corner", "class", "endpoints", "mean", "min", "5th pct", "max",
                              "final < 0", "< 5", "< 10"], rows))
     for (stage, corner), count in sorted(unmatched.items()):
-        output.append(f"\n{count} endpoints below {arguments.limit:g} ps at {stage} or sign-off, {corner.upper()}, have no slack at the other\n")
+        output.append(f"\n{count} endpoints below {limit:g} ps at {stage} or sign-off, {corner.upper()}, have no slack at the other\n")
+    return stage_slack
+
+
+# Setup figure of a stage, as the flow wrote it
+def report_figure(path, key):
+    if not path.is_file():
+        fail(f"cannot read {path}")
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == key:
+            return float(fields[1])
+    fail(f"no {key} in {path}")
+
+
+def setup(arguments):
+    work = arguments.work
+    output = []
+
+    # WORST SLACK
+    signoff = read_endpoints(work / "setup_signoff_SS_func.tsv", classify_setup)
+    mine = min(slack for slack, _ in signoff.values())
+    theirs = report_worst(arguments.signoff / "timing" / "func" / "SS" / "setup.rpt")
+    checks = [["sign-off", number(mine, 2), "timing/func/SS/setup.rpt", number(theirs, 1),
+               "yes" if abs(mine - theirs) < 0.06 else "no"]]
+    stage_slack = {}
+    for stage in arguments.stages:
+        stage_slack[stage] = read_endpoints(work / f"setup_{stage}.tsv", classify_setup)
+        mine = min(slack for slack, _ in stage_slack[stage].values())
+        theirs = report_figure(arguments.reports / f"{stage}.txt", "setup_wns_ss_ps")
+        checks.append([stage, number(mine, 2), f"reports/{stage}.txt", number(theirs, 1),
+                       "yes" if abs(mine - theirs) < 0.06 else "no"])
+    output.append("Worst setup slack at SS against sign-off's and the flow's reports (ps)\n\n")
+    output.append(table(["database", "measured", "report", "reported", "equal"], checks))
+    if checks[0][-1] == "no":
+        print("".join(output))
+        fail("measured worst setup slack differs from sign-off's report")
+
+    # A stage that read its constraints before its clock tree was final chose other reference pins
+    # for the port budgets than a session on its database, so its port paths are read with another
+    # budget. That stage is reported and not stopped on.
+    for row in checks[1:]:
+        if row[-1] == "no":
+            output.append(f"\n{row[0]}: the stage's own figure differs, its port budgets count from other reference pins\n")
+
+    # GAP PER CLASS
+    # An endpoint counts with the class of its worst path at the stage, because that is the class
+    # whose floor the stage's recovery applies to it.
+    limit = arguments.limit
+    for stage in arguments.stages:
+        gaps = collections.defaultdict(list)
+        unmatched = 0
+        changed = 0
+        for key, (slack, kind) in stage_slack[stage].items():
+            if key not in signoff:
+                unmatched += slack < limit
+                continue
+            final, final_kind = signoff[key]
+            if slack >= limit and final >= limit:
+                continue
+            gaps[kind].append(final - slack)
+            changed += kind != final_kind
+        for key, (final, _) in signoff.items():
+            if final < limit and key not in stage_slack[stage]:
+                unmatched += 1
+        rows = []
+        for kind in SETUP_CLASSES:
+            values = gaps[kind]
+            if not values:
+                rows.append([SETUP_CLASS_NAMES[kind], 0, "", "", "", "", ""])
+                continue
+            rows.append([SETUP_CLASS_NAMES[kind], len(values), number(sum(values) / len(values)), number(min(values)),
+                         number(percentile(values, 0.01)), number(percentile(values, 0.05)), number(max(values))])
+        output.append(f"\nGap of sign-off setup slack less {stage} slack at SS (ps), endpoints below {limit:g} ps at either\n\n")
+        output.append(table(["class", "endpoints", "mean", "min", "1st pct", "5th pct", "max"], rows))
+        output.append(f"\n{unmatched} endpoints below {limit:g} ps at {stage} or sign-off have no slack at the other, "
+                      f"and {changed} have a worst path of another class at sign-off\n")
+    print("".join(output), end="")
+
+
+def hold(arguments):
+    output = []
+    signoff = hold_signoff(arguments.work, arguments.signoff, output)
+    hold_gaps(arguments.work, arguments.stages, signoff, arguments.limit, output)
+    print("".join(output), end="")
+
+
+def baseline(arguments):
+    work = arguments.work
+    output = []
+    signoff = hold_signoff(work, arguments.signoff, output)
+    stage_slack = hold_gaps(work, STAGES, signoff, arguments.limit, output)
 
     # HOLD BUFFERS
     placed = collections.defaultdict(dict)
@@ -311,6 +415,25 @@ def main():
     output.append(f"\nPower at TT by unit and kind (mW), {macros} macros at {arguments.macro_power:g} mW each on top of their Liberty figure\n\n")
     output.append(table(["unit"] + [KIND_NAMES[kind] for kind in KINDS] + ["total"], rows))
     print("".join(output), end="")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name, limit in [("baseline", 60.0), ("hold", 60.0), ("setup", 100.0)]:
+        command = commands.add_parser(name)
+        command.add_argument("--work", required=True, type=pathlib.Path)
+        command.add_argument("--signoff", required=True, type=pathlib.Path)
+        command.add_argument("--limit", type=float, default=limit)
+        if name != "baseline":
+            command.add_argument("--stages", required=True, nargs="+")
+    commands.choices["setup"].add_argument("--reports", required=True, type=pathlib.Path)
+    commands.choices["baseline"].add_argument("--power", required=True, type=pathlib.Path)
+    commands.choices["baseline"].add_argument("--cushion", type=float, default=3.0)
+    commands.choices["baseline"].add_argument("--margin", type=float, default=22.0)
+    commands.choices["baseline"].add_argument("--macro-power", type=float, default=2.0)
+    arguments = parser.parse_args()
+    {"baseline": baseline, "hold": hold, "setup": setup}[arguments.command](arguments)
 
 
 if __name__ == "__main__":
