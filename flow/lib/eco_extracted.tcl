@@ -86,6 +86,8 @@ if {$setup_miss || $hold_miss} {
         foreach inst [$block getInsts] {
             dict set hold_before $inst 1
         }
+        # On extracted parasitics every class takes the same margin.
+        set hold_classes_deferred 1
         repair_hold $eco_hold_margin
         foreach inst [$block getInsts] {
             if {![dict exists $hold_before $inst]} {

@@ -31,16 +31,11 @@ set cells {}
 foreach inst [$block getInsts] {
     dict set cells $inst [[$inst getMaster] getName]
 }
-if {$stage eq "5_global"} {
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-}
 if {![recover_power $stage]} {
     error "no recovery floors for $stage"
 }
 estimate
+set hold_classes_deferred 0
 repair_hold $hold_margin
 
 set locked {}
@@ -57,7 +52,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 if {$stage eq "5_global"} {
-    global_route -end_incremental -congestion_report_file $out/reports/5_recover.congestion.rpt
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_recover.congestion.rpt -verbose
 }
 estimate
 

@@ -1,10 +1,12 @@
 # HOLD
+set hold_classes_deferred 0
+
 # Taken in place of the repair of corners.tcl: the block-wide margin first, then each class's own.
 proc repair_hold {margin} {
-    global hold_class_margins
+    global hold_class_margins hold_classes_deferred
     free_test_controls
     repair_timing -hold -hold_margin $margin -verbose
-    if {[info exists hold_class_margins]} {
+    if {[info exists hold_class_margins] && !$hold_classes_deferred} {
         dict for {class class_margin} $hold_class_margins {
             if {$class_margin > $margin} {
                 repair_class_hold $class $class_margin
