@@ -43,6 +43,7 @@ recovery-hold: $(foreach stage,$(RECOVERY_STAGES),$(RECOVERY_OUT)/hold_$(stage).
 recovery-setup: $(RECOVERY_SETUP_TABLES)
 	python3 flow/recovery/summarise.py setup --work $(RECOVERY_OUT) --signoff $(RECOVERY_SIGNOFF) \
 		--reports $(RECOVERY_LEVEL_BUILD)/reports --stages $(RECOVERY_STAGES) --limit $(RECOVERY_SETUP_LIMIT) \
+		$(if $(RECOVERY_EXTRACTED),--extracted $(RECOVERY_EXTRACTED)) \
 		> $(RECOVERY_OUT)/setup.txt.tmp
 	mv $(RECOVERY_OUT)/setup.txt.tmp $(RECOVERY_OUT)/setup.txt
 	cat $(RECOVERY_OUT)/setup.txt

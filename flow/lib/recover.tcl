@@ -38,26 +38,46 @@ estimate
 set hold_classes_deferred 0
 repair_hold $hold_margin
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $inst]
-            && [dict get $cells $inst] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# The clock tree stays in place in legalization. After global route the block is routed again
+# in full, because the incremental router stopped with Signal 11 after the class buffers.
+proc settle {} {
+    global block legalize_reach stage route_layer_adjustments out
+    set locked {}
+    foreach inst [$block getInsts] {
+        set output [$inst getFirstOutput]
+        if {[$inst getPlacementStatus] eq "PLACED" && $output ne "NULL" && [$output getNet] ne "NULL"
+                && [[$output getNet] getSigType] eq "CLOCK"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
+    detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    if {$stage eq "5_global"} {
+        foreach {layer adjustment} $route_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_recover.congestion.rpt -verbose
+    }
+    estimate
 }
-detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+
+settle
+
+# REPAIR ON THE NEW ROUTES
+# The full route of run route-l8b's first recovery read -32 ps at SS where the incremental
+# routes of the global route stage had read +10.3 ps, so setup and hold are repaired again.
 if {$stage eq "5_global"} {
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_recover.congestion.rpt -verbose
+    write_figures 5_recover.rerouted [slack_figures]
+    unset_dont_use [restricted_cells]
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    set_dont_use [restricted_cells]
+    repair_hold $hold_margin
+    settle
 }
-estimate
 
 # REPORTS
 set added 0

@@ -1,5 +1,8 @@
-set database $out/6_final.odb
-set parasitics $::env(RECOVERY_SIGNOFF)/parasitics/$corner.spef
+# RECOVERY_DATABASE and RECOVERY_PARASITICS name a routed database and the flow's own extraction
+# of it, read before sign-off has run.
+set database [expr {[info exists ::env(RECOVERY_DATABASE)] ? $::env(RECOVERY_DATABASE) : "$out/6_final.odb"}]
+set parasitics [expr {[info exists ::env(RECOVERY_PARASITICS)] ? $::env(RECOVERY_PARASITICS)
+    : "$::env(RECOVERY_SIGNOFF)/parasitics/$corner.spef"}]
 foreach file [list $database $parasitics] {
     if {![file readable $file]} {
         error "cannot read $file"

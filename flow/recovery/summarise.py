@@ -214,8 +214,15 @@ def setup(arguments):
     # WORST SLACK
     signoff = read_endpoints(work / "setup_signoff_SS_func.tsv", classify_setup)
     mine = min(slack for slack, _ in signoff.values())
-    theirs = report_worst(arguments.signoff / "timing" / "func" / "SS" / "setup.rpt")
-    checks = [["sign-off", number(mine, 2), "timing/func/SS/setup.rpt", number(theirs, 1),
+    # Before sign-off the flow's own extraction of the routed database stands in for sign-off's,
+    # and is held to the ECO stage's figure on it.
+    if arguments.extracted:
+        theirs = report_figure(arguments.extracted, "setup_wns_ss_ps")
+        source = arguments.extracted.name
+    else:
+        theirs = report_worst(arguments.signoff / "timing" / "func" / "SS" / "setup.rpt")
+        source = "timing/func/SS/setup.rpt"
+    checks = [["sign-off", number(mine, 2), source, number(theirs, 1),
                "yes" if abs(mine - theirs) < 0.06 else "no"]]
     stage_slack = {}
     for stage in arguments.stages:
@@ -428,6 +435,7 @@ def main():
         if name != "baseline":
             command.add_argument("--stages", required=True, nargs="+")
     commands.choices["setup"].add_argument("--reports", required=True, type=pathlib.Path)
+    commands.choices["setup"].add_argument("--extracted", type=pathlib.Path)
     commands.choices["baseline"].add_argument("--power", required=True, type=pathlib.Path)
     commands.choices["baseline"].add_argument("--cushion", type=float, default=3.0)
     commands.choices["baseline"].add_argument("--margin", type=float, default=22.0)
