@@ -15,7 +15,7 @@ BASE_SETTINGS = $(foreach script,$(1),$(BASE_FLOW:%=%/$(script).tcl))
 # route, and the next stage starts from the recovered database.
 RECOVERY_LEVELS = quercus_utx_l8b
 RECOVERY = $(filter $(RECOVERY_LEVELS),$(DESIGN))
-RECOVERY_PROCS = $(if $(RECOVERY),flow/lib/recovery.tcl flow/lib/eco_extracted.tcl)
+RECOVERY_PROCS = $(if $(RECOVERY),flow/lib/recovery.tcl)
 GLOBAL_ROUTE_START = $(FLOW_BUILD)/$(if $(RECOVERY),4_recover,4_cts).odb
 ROUTE_START = $(FLOW_BUILD)/$(if $(RECOVERY),5_recover,5_global).odb
 
@@ -26,7 +26,8 @@ GLOBAL_ROUTE_INPUTS = $(GLOBAL_ROUTE_START) $(BACKEND_COMMON) flow/lib/global_ro
 	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,cts route)
 ROUTE_INPUTS = $(ROUTE_START) $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl \
 	$(call BASE_SETTINGS,route)
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl $(if $(RECOVERY),flow/lib/eco_extracted.tcl) \
+	flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
 	flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,eco cts route)
 FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
 VIEW_INPUTS = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(OPENROAD_COMMON) flow/lib/views.tcl \

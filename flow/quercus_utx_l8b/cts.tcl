@@ -20,10 +20,3 @@ set hold_margin 11                          ;# ps, scan links and register to re
 set hold_class_margins {input 26 macro 23}  ;# ps
 set hold_class_cell BUFx2_ASAP7_75t_R
 set hold_class_rounds 4
-
-# POWER RECOVERY
-# Setup floors at SS by path class, in ps.
-set power_recovery {
-    4_cts {input 10 output 10 macro 10 slice 10 spine 10}
-    5_global {input 10 output 10 macro 10 slice 10 spine 10}
-}
