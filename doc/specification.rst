@@ -899,22 +899,30 @@ of 0.255 fs at FF on one input port path (:doc:`design_review`, row L-17). Its r
 added 2,112 hold buffers after the clock tree and 61 after global route (run
 ``signoff-l8-ff9f415``).
 
-The revision gives each path class a margin of its own. The margin of a class is the worst
-difference that we measure, on the derivative's or the ECO's databases, between a stage's
-hold slack (after the clock tree and after global route) and the sign-off's slack on
-extracted parasitics, plus a cushion. Input port paths get their own margin, so that a port
-path no longer raises the whole block. Whatever still misses after detailed routing is
-repaired by the ECO stage on extracted parasitics, at SS and FF in both modes.
+The revision gives each path class a margin of its own, from the difference that we
+measured on the derivative's databases between a stage's hold slack (after the clock tree
+and after global route) and the sign-off's slack on extracted parasitics (run
+``recovery-baseline``). Hold binds at FF alone. The difference is read on the endpoints
+that the derivative's repair had to raise, and the margin is that difference plus 3 ps.
+For register paths we take the first percentile, so that a few scan links may be left to
+the ECO stage, and for input ports and macro pins the worst endpoint at global route, since
+their difference is larger and wider. Input port paths thus no longer raise the whole
+block. Whatever still misses after detailed routing is repaired by the ECO stage on
+extracted parasitics, at SS and FF in both modes.
 
-=============================  ===========  ====================
-Path class                     Margin (ps)  Run
-=============================  ===========  ====================
-scan links                     TBD          TBD
-flop to flop within a slice    TBD          TBD
-spine                          TBD          TBD
-input ports                    TBD          TBD
-macro pins                     TBD          TBD
-=============================  ===========  ====================
+=============================  ===============  ===========  ======================
+Path class                     Difference (ps)  Margin (ps)  Run
+=============================  ===============  ===========  ======================
+scan links                     8 (1st pct.)     11           ``recovery-baseline``
+flop to flop within a slice    4                11           ``recovery-baseline``
+spine                          7                11           ``recovery-baseline``
+input ports                    23 (worst)       26           ``recovery-baseline``
+macro pins                     20 (worst)       23           ``recovery-baseline``
+=============================  ===============  ===========  ======================
+
+Register paths share the block-wide margin of ``repair_timing``. The two other classes
+get delay buffers at their endpoints until each endpoint reaches its margin, after the
+clock tree and after recovery at global route.
 
 Setup floors for power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -215,15 +215,18 @@ def setup(arguments):
     signoff = read_endpoints(work / "setup_signoff_SS_func.tsv", classify_setup)
     mine = min(slack for slack, _ in signoff.values())
     # Before sign-off the flow's own extraction of the routed database stands in for sign-off's,
-    # and is held to the ECO stage's figure on it.
+    # and is held to the ECO stage's figure on it. That figure comes from a session with both
+    # corners loaded, which read 0.12 ps apart from one corner alone, so it is held to 0.5 ps.
     if arguments.extracted:
         theirs = report_figure(arguments.extracted, "setup_wns_ss_ps")
         source = arguments.extracted.name
+        tolerance = 0.5
     else:
         theirs = report_worst(arguments.signoff / "timing" / "func" / "SS" / "setup.rpt")
         source = "timing/func/SS/setup.rpt"
+        tolerance = 0.06
     checks = [["sign-off", number(mine, 2), source, number(theirs, 1),
-               "yes" if abs(mine - theirs) < 0.06 else "no"]]
+               "yes" if abs(mine - theirs) < tolerance else "no"]]
     stage_slack = {}
     for stage in arguments.stages:
         stage_slack[stage] = read_endpoints(work / f"setup_{stage}.tsv", classify_setup)
