@@ -9,9 +9,9 @@ set route_start 5_recover
 set hold_classes_deferred 1
 
 # RECOVERY FLOORS
-# Setup floors at SS by path class, in ps: the worst difference between the recovered stage's
-# slack and the slack on the routed block's extraction, less 3 ps, and at least 5 ps (run
-# route-l8b, the first recovered run, with one floor of 10 ps). The clock tree's recovery is
+# Setup floors at SS by path class, in ps: the most slack that a class lost from the recovered
+# stage to the extraction of the routed block, plus 3 ps, and at least 5 ps (run route-l8b, the
+# first recovered run, with one floor of 10 ps). The clock tree's recovery is
 # followed by the repairs of global route, but its floors hold to the same rule.
 set power_recovery {
     4_cts {input 70 output 40 macro 5 slice 59 spine 56}
