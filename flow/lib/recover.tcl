@@ -14,6 +14,97 @@ set_dont_use $dont_use
 set_dont_use [restricted_cells]
 
 # POWER RECOVERY
+# A level that recovers power at a stage gives that stage a setup floor at SS for each path class
+# in power_recovery. Paths of a class whose floor lies above the lowest floor keep their cells
+# while their slack is under it. Each cell that recovery changes keeps its first master in a
+# property, so that the ECO stage after routing upsizes only those.
+proc path_class {path_end} {
+    set start [get_property $path_end startpoint]
+    set end [get_property $path_end endpoint]
+    if {[$start is_top_level_port]} {
+        return input
+    }
+    if {[$end is_top_level_port]} {
+        return output
+    }
+    set start_inst [[sta::sta_to_db_pin $start] getInst]
+    set end_inst [[sta::sta_to_db_pin $end] getInst]
+    if {[[$start_inst getMaster] isBlock] || [[$end_inst getMaster] isBlock]} {
+        return macro
+    }
+    set slice {^u_utx\.g_slice\\?\[(\d+)\\?\]\.}
+    if {[regexp $slice [$start_inst getName] -> first] && [regexp $slice [$end_inst getName] -> second]
+            && $first == $second} {
+        return slice
+    }
+    return spine
+}
+
+proc recover_power {stage} {
+    global power_recovery out
+    if {![info exists power_recovery] || ![dict exists $power_recovery $stage]} {
+        return 0
+    }
+    set floors [dict get $power_recovery $stage]
+    set lowest [tcl::mathfunc::min {*}[dict values $floors]]
+    set highest [tcl::mathfunc::max {*}[dict values $floors]]
+    set block [ord::get_db_block]
+
+    set held {}
+    if {$highest > $lowest} {
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $highest] {
+            set class [path_class $path_end]
+            if {![dict exists $floors $class]} {
+                error "no recovery floor for path class $class at $stage"
+            }
+            if {[get_property $path_end slack] >= [dict get $floors $class]} {
+                continue
+            }
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {![$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 1
+                    dict set held $inst 1
+                }
+            }
+        }
+    }
+
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters $inst [[$inst getMaster] getName]
+    }
+    # Recovery stops with Signal 11 unless the power analysis has run in the session first.
+    report_power -corner ss > $out/reports/$stage.power_before_recovery.txt
+    repair_timing -recover_power 100 -setup_margin $lowest -verbose
+    report_power -corner ss > $out/reports/$stage.power_after_recovery.txt
+    foreach inst [dict keys $held] {
+        $inst setDoNotTouch 0
+    }
+
+    set changed 0
+    set report [open $out/reports/$stage.recovered.txt w]
+    puts $report "held [dict size $held] cells on paths under their class floor"
+    dict for {inst master} $masters {
+        set now [[$inst getMaster] getName]
+        if {$now ne $master} {
+            incr changed
+            puts $report "[$inst getName] $master $now"
+            if {[odb::dbStringProperty_find $inst recovered_from] eq "NULL"} {
+                odb::dbStringProperty_create $inst recovered_from $master
+            }
+        }
+    }
+    close $report
+    write_figures $stage.recovery [list cells_recovered $changed cells_held [dict size $held]]
+    return 1
+}
+
+# RECOVERY
 # Recovery runs in a session of its own after each stage's repairs. Only the cells that it
 # changes and the hold buffers after it move in legalization.
 proc estimate {} {
