@@ -64,36 +64,70 @@ if {$setup_miss || $hold_miss} {
     global_route -start_incremental
 
     # SETUP
-    # Only the cells that power recovery made smaller may grow again, and no path gets buffers.
+    # Only the cells that power recovery made smaller grow again, back to the master that they
+    # had, one failing path after another. The resizer refuses to work on read parasitics
+    # (EST-0104), so the moves are made here on the extraction.
     if {$setup_miss} {
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[odb::dbStringProperty_find $inst recovered_from] eq "NULL" && ![$inst isDoNotTouch]} {
-                $inst setDoNotTouch 1
-                lappend held $inst
+        set restored {}
+        for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+            set shrunk {}
+            foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $eco_setup_margin] {
+                foreach pin [[$path_end path] pins] {
+                    if {[$pin is_top_level_port]} {
+                        continue
+                    }
+                    set inst [[sta::sta_to_db_pin $pin] getInst]
+                    set original [odb::dbStringProperty_find $inst recovered_from]
+                    if {$original ne "NULL" && ![dict exists $restored $inst]} {
+                        dict set shrunk $inst [$original getValue]
+                    }
+                }
             }
-        }
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-            -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap -verbose
-        foreach inst $held {
-            $inst setDoNotTouch 0
+            if {![dict size $shrunk]} {
+                break
+            }
+            dict for {inst master} $shrunk {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                dict set restored $inst 1
+            }
         }
     }
 
     # HOLD
+    # A delay buffer ahead of each endpoint below the margin, in both modes.
     if {$hold_miss} {
-        set hold_before {}
-        foreach inst [$block getInsts] {
-            dict set hold_before $inst 1
-        }
-        # On extracted parasitics every class takes the same margin.
-        set hold_classes_deferred 1
-        repair_hold $eco_hold_margin
-        foreach inst [$block getInsts] {
-            if {![dict exists $hold_before $inst]} {
-                lappend extracted_hold_buffers [$inst getName]
+        free_test_controls
+        set cell [[ord::get_db] findMaster $eco_hold_cell]
+        for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+            set ends {}
+            foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $eco_hold_margin] {
+                set pin [get_property $path_end endpoint]
+                if {![$pin is_top_level_port]} {
+                    dict set ends [get_full_name $pin] [list $pin [get_property $path_end slack]]
+                }
+            }
+            if {![dict size $ends]} {
+                break
+            }
+            dict for {name entry} $ends {
+                lassign $entry pin slack
+                set iterm [sta::sta_to_db_pin $pin]
+                set net [$iterm getNet]
+                set buffer_name "eco_extracted_hold_[expr {[llength $extracted_hold_buffers] + 1}]"
+                set buffer [odb::dbInst_create $block $cell $buffer_name]
+                set output [odb::dbNet_create $block "$buffer_name.net"]
+                $iterm disconnect
+                $iterm connect $output
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $output
+                $buffer setLocation {*}[[$iterm getInst] getLocation]
+                $buffer setPlacementStatus PLACED
+                lappend extracted_hold_buffers [format "%s round %d: %s at %.1f ps" $buffer_name $round $name $slack]
             }
         }
+        hold_test_controls
     }
 
     # LEGALIZATION AND NETS
@@ -189,8 +223,8 @@ set report [open $out/reports/5_eco.extracted.txt w]
 foreach line $upsized {
     puts $report "upsized [join $line { }]"
 }
-foreach name $extracted_hold_buffers {
-    puts $report "hold buffer $name"
+foreach line $extracted_hold_buffers {
+    puts $report "hold buffer $line"
 }
 close $report
 write_figures 5_eco.extracted_after [concat [slack_figures] \

@@ -105,8 +105,10 @@ proc recover_power {stage} {
 }
 
 # RECOVERY
-# Recovery runs in a session of its own after each stage's repairs. Only the cells that it
-# changes and the hold buffers after it move in legalization.
+# Recovery runs in a session of its own after each stage's repairs. After global route the
+# incremental router starts ahead of every change: started after the class buffers, as in the
+# global route stage, it stopped with Signal 11 in addDirtyNet, and a full route instead moved
+# setup by up to 67 ps from the routes that the repairs had seen (run route-l8b).
 proc estimate {} {
     global stage
     if {$stage eq "4_cts"} {
@@ -116,23 +118,19 @@ proc estimate {} {
     }
 }
 
-estimate
-write_figures $name.before [slack_figures]
-set cells {}
-foreach inst [$block getInsts] {
-    dict set cells $inst [[$inst getMaster] getName]
+proc start_routes {} {
+    global stage route_layer_adjustments
+    if {$stage eq "5_global"} {
+        foreach {layer adjustment} $route_layer_adjustments {
+            set_global_routing_layer_adjustment $layer $adjustment
+        }
+        global_route -start_incremental
+    }
 }
-if {![recover_power $stage]} {
-    error "no recovery floors for $stage"
-}
-estimate
-set hold_classes_deferred 0
-repair_hold $hold_margin
 
-# The clock tree stays in place in legalization. After global route the block is routed again
-# in full, because the incremental router stopped with Signal 11 after the class buffers.
+# The clock tree stays in place in legalization.
 proc settle {} {
-    global block legalize_reach stage route_layer_adjustments out
+    global block legalize_reach stage out
     set locked {}
     foreach inst [$block getInsts] {
         set output [$inst getFirstOutput]
@@ -148,21 +146,30 @@ proc settle {} {
     }
     check_placement -verbose
     if {$stage eq "5_global"} {
-        foreach {layer adjustment} $route_layer_adjustments {
-            set_global_routing_layer_adjustment $layer $adjustment
-        }
-        global_route -congestion_iterations 100 -congestion_report_file $out/reports/5_recover.congestion.rpt -verbose
+        global_route -end_incremental -congestion_report_file $out/reports/5_recover.congestion.rpt
     }
     estimate
 }
 
+estimate
+write_figures $name.before [slack_figures]
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells $inst [[$inst getMaster] getName]
+}
+start_routes
+if {![recover_power $stage]} {
+    error "no recovery floors for $stage"
+}
+estimate
+set hold_classes_deferred 0
+repair_hold $hold_margin
 settle
 
 # REPAIR ON THE NEW ROUTES
-# The full route of run route-l8b's first recovery read -32 ps at SS where the incremental
-# routes of the global route stage had read +10.3 ps, so setup and hold are repaired again.
 if {$stage eq "5_global"} {
     write_figures 5_recover.rerouted [slack_figures]
+    start_routes
     unset_dont_use [restricted_cells]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
     set_dont_use [restricted_cells]
