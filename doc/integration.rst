@@ -497,3 +497,32 @@ scan chains                            16, 7,264 flops              ``signoff-ec
 The drop map with the ECO's cells marked is ``runs/ir-drop-eco1-bdc303e.png``. The
 sign-off deck ran on 47 of the 232 windows of the ECO's GDS, and no further draws were
 made.
+
+Revision B
+----------
+
+``quercus_utx_l8b`` is the derivative's next tape-out, with the function of
+``quercus_utx_l8_eco1`` built from synthesis (specification, section Revision B). The chip
+takes it from release 1.3 (the README, section Release 1.3), whose views ``make handoff
+DESIGN=quercus_utx_l8b`` builds into ``build/handoff/quercus_utx_l8b``. Everything in the
+derivative's and the ECO's sections holds for it, except what this section gives.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Software sees the ECO's register map, with ``DAC_INVERT`` at 0x017, and the ECO's
+  switching cycles. The latencies stay at 12 and 13 cycles.
+- The outline, the pins, their order and layers, the macro places and the power grid are
+  the derivative's, so the LEF footprint does not change. The revision's pin table is held
+  to the derivative's committed ``handoff/quercus_utx_l8_pins.csv`` by its sign-off run.
+- Every cell was placed and routed anew, so the timing views, the SPEF, the netlists and
+  the GDS are new and must replace the ECO's. The clock tree is new too: its insertion
+  delay and skew are given below, and the chip's clock balancing must use them.
+- The scan chains keep their ports and their order by location, and every flop but those
+  of the reset synchronizers is on a chain. There are no spare cells. A later change is
+  made as the ECO was, in free sites.
+
+Figures
+~~~~~~~
+
+@@FIGURES@@

@@ -936,15 +936,25 @@ per path class on a first recovered run of the revision, as the gap between each
 setup slack at SS and the sign-off's, and keep each in the level's settings with the run
 that gave it.
 
-=============================  ===========  ====================
-Path class                     Margin (ps)  Run
-=============================  ===========  ====================
-scan links                     TBD          TBD
-flop to flop within a slice    TBD          TBD
-spine                          TBD          TBD
-input ports                    TBD          TBD
-macro pins                     TBD          TBD
-=============================  ===========  ====================
+The first recovered run had one floor of 10 ps for every class (run ``route-l8b``). We
+compared each endpoint's setup slack at SS after each recovery stage with its slack on the
+extraction of the routed block, and took as a class's floor the most slack that the class
+lost, plus 3 ps, and at least 5 ps. The clock tree's recovery is followed by the repairs of
+global route and by a second recovery, so its losses are larger and its floors only let it
+downsize where slack is plentiful.
+
+==========================  =====================  =====================  ======================
+Path class                  After the clock tree   After global route     Run
+                            loss / floor (ps)      loss / floor (ps)
+==========================  =====================  =====================  ======================
+input ports                 66.9 / 70              18.8 / 22              ``route-l8b``
+output ports                37.2 / 40              none / 5               ``route-l8b``
+macro pins                  none / 5               14.4 / 18              ``route-l8b``
+flop to flop in a slice     56.0 / 59              1.7 / 5                ``route-l8b``
+spine                       52.6 / 56              22.1 / 25              ``route-l8b``
+==========================  =====================  =====================  ======================
+
+Scan links do not bind setup, since shift runs at 10 ns.
 
 The post-route ECO stage repairs setup at SS as well as hold, and it upsizes only cells that
 recovery made smaller. The power work moves no cell to a faster threshold voltage, and the

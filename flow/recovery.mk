@@ -100,3 +100,11 @@ $(RECOVERY_OUT)/kinds.tsv: flow/recovery/kinds.tcl
 		$(OPENROAD_RUN) flow/recovery/kinds.tcl > $(RECOVERY_OUT)/kinds.log 2>&1 \
 		|| { tail -20 $(RECOVERY_OUT)/kinds.log; exit 1; }
 	mv $@.tmp $@
+
+# Hold buffers by stage and kind in the level's saved databases.
+RECOVERY_COUNT_STAGES ?= 4_cts 4_recover 5_global 5_recover 5_route 5_eco 6_final
+
+.PHONY: recovery-hold-count
+recovery-hold-count:
+	RECOVERY_LEVEL_BUILD=$(RECOVERY_LEVEL_BUILD) RECOVERY_COUNT_STAGES="$(RECOVERY_COUNT_STAGES)" \
+		$(OPENROAD) -no_init -no_splash -exit flow/recovery/hold_count.tcl
