@@ -26,7 +26,7 @@ GLOBAL_ROUTE_INPUTS = $(GLOBAL_ROUTE_START) $(BACKEND_COMMON) flow/lib/global_ro
 	flow/$(DESIGN)/cts.tcl flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,cts route)
 ROUTE_INPUTS = $(ROUTE_START) $(OPENROAD_COMMON) flow/lib/corners.tcl flow/lib/route.tcl flow/$(DESIGN)/route.tcl \
 	$(call BASE_SETTINGS,route)
-ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl $(if $(RECOVERY),flow/lib/eco_extracted.tcl) \
+ECO_INPUTS = $(FLOW_BUILD)/5_route.odb $(BACKEND_COMMON) flow/lib/eco.tcl $(if $(RECOVERY),flow/lib/eco_plan.tcl flow/lib/eco_fix.tcl) \
 	flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/cts.tcl \
 	flow/$(DESIGN)/route.tcl $(call BASE_SETTINGS,eco cts route)
 FINAL_INPUTS = $(FLOW_BUILD)/5_eco.odb $(BACKEND_COMMON) flow/lib/finish.tcl
@@ -89,8 +89,13 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_route.md5
 $(FLOW_BUILD)/5_eco.md5: $(ECO_INPUTS) FORCE
 	$(call content_stamp,$(ECO_INPUTS))
 
+# A recovering level then plans setup and hold moves on the extraction of the routed block and
+# makes them in a session of its own.
+ECO_SESSIONS = $(ROUTE_SLOT) $(OPENROAD_RUN) flow/lib/eco.tcl \
+	$(if $(RECOVERY),&& $(OPENROAD_RUN) flow/lib/eco_plan.tcl && $(ROUTE_SLOT) $(OPENROAD_RUN) flow/lib/eco_fix.tcl)
+
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco.md5
-	$(call run_stage,$(ROUTE_SLOT) $(OPENROAD_RUN) flow/lib/eco.tcl,5_eco)
+	$(call run_stage,{ $(ECO_SESSIONS); },5_eco)
 endif
 
 $(FLOW_BUILD)/6_final.md5: $(FINAL_INPUTS) FORCE

@@ -276,10 +276,6 @@ set report [open $out/reports/5_eco.hold.txt w]
 puts $report [join $hold_buffers \n]
 close $report
 
-if {$repair_after_extraction} {
-    source flow/lib/eco_extracted.tcl
-}
-
 # REPORTS
 set violations 0
 if {[file exists $out/reports/5_eco.drc.rpt] && [dict size $touched]} {
