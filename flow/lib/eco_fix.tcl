@@ -3,6 +3,7 @@ source flow/lib/corners.tcl
 source flow/$::env(DESIGN)/route.tcl
 source flow/$::env(DESIGN)/cts.tcl
 source flow/$::env(DESIGN)/eco.tcl
+read_corner_libraries
 read_db $out/5_eco.odb
 set block [ord::get_db_block]
 set_parasitics
