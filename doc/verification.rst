@@ -398,3 +398,8 @@ again. On the derivative's RTL the run fails at its first read of 0x017 (run
   code (framer pilot division, register crossing reset and abort, counter read mux, FIFO
   write enable, reset synchronizer), none in the ECO's lines. The sign-off draws with the
   default seed.
+
+Revision B ``quercus_utx_l8b`` is built from the same patched copy of the sources, so its
+bench, model, cases and ten runs are the ECO's exactly. Its sign-off run takes the bench
+on its RTL and both of its netlists. The test command runs the ECO's bench, mutants and
+coverage once for both levels, and the revision's own test runs its lock and design checks.

@@ -262,3 +262,12 @@ Not measured
   the power levers are shares of the ECO's power and not measured savings.
 - The power of each unit's gates outside the slices was not traced through their nets.
 - The SRAM power and timing rest on the macros' typical abstract views and are estimates.
+
+What revision B took
+--------------------
+
+The revision repairs scan links and register paths at 11 ps and input ports and macro pins
+at 26 and 23 ps with delay buffers at their endpoints, the safe margins of global route for
+the two wide classes and the lean margin of scan links. It clusters up to 20 sinks within
+60 um in its clock tree and recovers power after the clock tree and after global route.
+Its first run is record ``route-l8b``.

@@ -67,3 +67,46 @@ Stage          Result (flow's figures, SS setup, FF hold)
 =============  =====================================================================
 
 The derivative had 2,177 hold buffers at the same point (record ``recovery-baseline``).
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route took 2,105 s, including its wait for a route slot, and ended with 0
+violations. Before the ECO stage, the
+routed block extracted with the kit's rules and the kit's cut resistances read setup
+-5.4 ps at SS on two endpoints and hold -1.0 ps at FF (``make recovery-setup`` with
+``RECOVERY_DATABASE`` and ``RECOVERY_PARASITICS`` on that extraction; the worst setup slack
+of a one-corner session, -5.28 ps, agrees with the stage's -5.4 ps within 0.12 ps). Against
+each endpoint's slack at the two recovery stages, the classes lost at most:
+
+==========================  ====================  =======================  ============
+Path class                  Loss from 4_recover   Loss from 5_recover      Endpoints
+                            (ps)                  (ps)                     (5_recover)
+==========================  ====================  =======================  ============
+input ports                 66.9                  18.8                     72
+output ports                37.2                  none (gains 7.2)         7
+macro pins                  none (gains 5.5)      14.4                     16
+flop to flop in a slice     56.0                  1.7                      1,492
+spine                       52.6                  22.1                     390
+==========================  ====================  =======================  ============
+
+The committed floors are these losses plus 3 ps, and at least 5 ps (specification,
+section Setup floors for power recovery). The clock tree's losses are large because the
+global route stage repairs again after it; its floors still follow the rule.
+
+The ECO stage
+-------------
+
+The derivative's sink check moved one port register, ``u_cdc.response_rdata[15]``, 99 um
+from the leaf that the port balance had given it, and routed again. The repair on the
+extraction then stopped with EST-0104 (``inconsistent parasitics state``): the resizer
+will not work on read parasitics. The stage now makes its own moves on the extraction.
+Recovered cells on paths under the setup margin get their first master back, and hold
+misses get a delay buffer ahead of the endpoint. The stage was run again on a copy of the
+routed database in a scratch folder, which is not a make target.
+
+After this run the recovery stage was changed once more: the incremental router now starts
+ahead of every change in ``5_recover``, because a second full route in the clean checkout
+moved setup to -49.1 ps and hold to -8.1 ps from the routes that its repairs had seen. With
+the incremental routes the clean checkout's ``5_recover`` read +10.2 ps setup at SS and
++11.0 ps hold at FF (9,472.5 um2).

@@ -302,3 +302,23 @@ stage does not give.
      - as the sign-off run
      - -
      - :doc:`release-1.2`
+   * - recovery-baseline
+     - 783a4f9
+     - measurement on the derivative's and the ECO's databases (hold gaps, hold buffers, power by kind)
+     - -
+     - -
+     - +10.1 (FF, sign-off's extraction)
+     - -
+     - -
+     - -
+     - :doc:`recovery-baseline`
+   * - route-l8b
+     - 6575d98
+     - revision B, first recovered run to detailed route (ECO stage stopped, EST-0104)
+     - -5.4 (extracted)
+     - -10.7
+     - -1.0 (FF, extracted)
+     - 0
+     - 0
+     - 9,469.8 (5_recover)
+     - :doc:`route-l8b`
