@@ -322,3 +322,13 @@ stage does not give.
      - 0
      - 9,469.8 (5_recover)
      - :doc:`route-l8b`
+   * - signoff-l8b-a89ddde
+     - a89ddde
+     - revision B, clean checkout, sign-off run (SIGNOFF OPEN: clocks, electrical)
+     - +4.8
+     - 0
+     - +4.1 (FF)
+     - -
+     - 0 (47 windows); 79 router markers
+     - 9,472.6
+     - :doc:`signoff-l8b-a89ddde`

@@ -51,3 +51,22 @@ quercus_utx_l8_eco1,setup_slack_ns,0.02352
 quercus_utx_l8_eco1,synth_cells,62033
 quercus_utx_l8_eco1,timed_endpoints,30302
 quercus_utx_l8_eco1,wire_length_um,359201
+quercus_utx_l8b,bench_full_scale_codes,4621
+quercus_utx_l8b,bench_lanes,8
+quercus_utx_l8b,bench_pending_edge_writes_refused,3
+quercus_utx_l8b,bench_pending_edge_writes_taken,21
+quercus_utx_l8b,bench_start_latency_cycles,12
+quercus_utx_l8b,bench_symbol_rate_mbd,4250.8
+quercus_utx_l8b,cell_area_um2,9472.6
+quercus_utx_l8b,core_area_um2,19709.5
+quercus_utx_l8b,die_area_um2,20477.6
+quercus_utx_l8b,excepted_endpoints,3708
+quercus_utx_l8b,exceptions,16
+quercus_utx_l8b,hold_slack_ns,0.004087
+quercus_utx_l8b,max_delays_ns,10.941
+quercus_utx_l8b,period_ns,0.941
+quercus_utx_l8b,power_mw,47.88
+quercus_utx_l8b,setup_slack_ns,0.00477
+quercus_utx_l8b,synth_cells,62033
+quercus_utx_l8b,timed_endpoints,30302
+quercus_utx_l8b,wire_length_um,365532
