@@ -8,7 +8,7 @@ the 8-lane derivative ``quercus_utx_l8`` added DR-11 to DR-14, and the review of
 functional ECO ``quercus_utx_l8_eco1`` (DAC rail inversion) added DR-15 to DR-22.
 Cycles in those rows count from ``n_S``, the cycle in which the time counter equals the
 start of the burst that applies a commit. The review of revision B ``quercus_utx_l8b``
-added DR-23 to DR-26, whose tests have not run yet. Each row gives the failing case, its
+added DR-23 to DR-26 (run ``signoff-l8b-a89ddde``). Each row gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it. Test names
 are runs of the top-level testbench (``+test=NAME``) unless the row names a flow run.
 
@@ -495,8 +495,9 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - medium
      - Revision B has no spare cells, and a later change is made as the ECO was, with new
        cells in free sites. The cell area goal is 9,550 um2, below the ECO's 9,661.0 um2,
-       with no room kept for spares. Open until the revision's sign-off run and its scan
-       shift simulation have passed.
+       with no room kept for spares. Closed: the scan shift simulation passed through all
+       16 chains (7,264 flops) and the cell area is 9,472.6 um2 (run
+       ``signoff-l8b-a89ddde``).
      - the scan shift simulation through all 16 chains of the revision's final netlist,
        with its flop count held to the netlist's scan flops; ``cell_area_um2`` of the
        revision's sign-off run
@@ -509,7 +510,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - low
      - The sections on the rail inversion in both documents name ``quercus_utx_l8_eco1``
        and ``quercus_utx_l8b``, and keep 0x017 unmapped in the release and the derivative.
-       Open until the revision's bench has passed.
+       Closed: ``invert`` and ``config`` passed on the revision's RTL and both netlists
+       (run ``signoff-l8b-a89ddde``).
      - ``invert`` and ``config`` of the revision's bench
    * - DR-25
      - The plan locked the model's and the testbench's patches, but not the changes to the
@@ -518,8 +520,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        same.
      - low
      - The generator's changes are in ``model.patch``, which is locked together with
-       ``tb.patch``, the model and the generator before the revision's work starts. Open
-       until the revision's lock check has passed.
+       ``tb.patch``, the model and the generator before the revision's work starts. Closed: ``signoff run --only lock`` of the
+       revision passed (3 of 3 items), and ``lock`` passed in run ``signoff-l8b-a89ddde``.
      - ``signoff run --only lock`` of the revision
    * - DR-26
      - Power recovery leaves each path at a setup floor, and the plan took the floors from
@@ -532,6 +534,8 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - The floors are measured per path class on a first recovered run of the revision,
        and each is kept as a number in the level's settings with the run that gave it. The
        post-route ECO stage repairs setup at SS as well, and it upsizes only cells that
-       recovery made smaller. Open until the revision's sign-off run has passed.
+       recovery made smaller. The floors come from run ``route-l8b``; setup at SS passed in
+       both modes at +4.8 ps (run ``signoff-l8b-a89ddde``). The ECO stage found no setup
+       miss to repair there.
      - setup slack at SS in both modes of the revision's sign-off run; the record of the
        first recovered run with the measured gaps
