@@ -502,9 +502,10 @@ Revision B
 ----------
 
 ``quercus_utx_l8b`` is the derivative's next tape-out, with the function of
-``quercus_utx_l8_eco1`` built from synthesis (specification, section Revision B). The chip
-takes it from release 1.3 (the README, section Release 1.3), whose views ``make handoff
-DESIGN=quercus_utx_l8b`` builds into ``build/handoff/quercus_utx_l8b``. Everything in the
+``quercus_utx_l8_eco1`` built from synthesis (specification, section Revision B). Its views
+come from ``make handoff DESIGN=quercus_utx_l8b`` into ``build/handoff/quercus_utx_l8b``.
+The revision is not signed off and not released: two slew limits are missed (the README,
+section Revision B), so these notes describe a candidate. Everything in the
 derivative's and the ECO's sections holds for it, except what this section gives.
 
 What changes for the chip
@@ -525,4 +526,19 @@ What changes for the chip
 Figures
 ~~~~~~~
 
-@@FIGURES@@
+=====================================  ===========================  =========================
+Figure                                 Value                        Run
+=====================================  ===========================  =========================
+setup at SS, hold at SS and FF         +4.8, +28.3 and +4.1 ps      ``signoff-l8b-a89ddde``
+port registers from the mean arrival   39.9 ps (limit 47.05)        ``signoff-l8b-a89ddde``
+clock-pin slew at TT                   123.3 ps (limit 60, missed)  ``signoff-l8b-a89ddde``
+``clk_core`` registers at SS           7,174 sinks, 242.3 to        ``signoff-l8b-a89ddde``
+                                       313.0 ps, skew 70.7 ps
+power at TT, ``workload`` run          47.88 mW, macros 24.96       ``signoff-l8b-a89ddde``
+                                       (estimate)
+static drop                            1.40% VDD, 1.36% VSS         ``signoff-l8b-a89ddde``
+scan chains                            16, 7,264 flops              ``signoff-l8b-a89ddde``
+=====================================  ===========================  =========================
+
+The chip's clock balancing must use the revision's insertion delay, which is 24 ps shorter
+at SS than the ECO's (mean 264.0 against 288.3 ps).
