@@ -138,20 +138,26 @@ Reset alone        While asserted                        After release
 =================  ====================================  ============================================
 ``rst_core_n``     ``fec_ready`` and ``grant_ready``     The grant queue, armed grant, FIFO, counters,
                    low, ``freq_valid`` ignored, zero     settings and time synchronization are
-                   codes on the DAC port with            cleared. Grants are dropped until a time
-                   ``dac_burst`` low, core accesses      sync (a grant of length 0) arrives, and the
-                   complete with ``cfg_err``             frequency is 0 until a word arrives. Core
+                   codes on the DAC port with            cleared. The FEC starts its payload stream
+                   ``dac_burst`` low, core accesses      again with the first grant taken after the
+                   complete with ``cfg_err``             reset (interface, section Payload and
+                                                         grants). Grants are dropped until a time
+                                                         sync (a grant of length 0) arrives, and the
+                                                         frequency is 0 until a word arrives. Core
                                                          accesses complete with ``cfg_err`` until
-                                                         ``LINK`` reads 1. The pattern and ramp
+                                                         ``LINK`` reads 1 again. The pattern and ramp
                                                          memories keep their content.
 ``rst_cfg_n``      ``cfg_ack`` low, the core keeps       An access is held until the link is up,
                    transmitting with its current         then served once. An access in flight at
                    settings                              the reset is performed once or not at all.
 =================  ====================================  ============================================
 
-The link is up within 12 ``clk_cfg`` cycles after the later of the two resets ends. In
-``test_mode`` the synchronizers are bypassed, so the reset ports drive every register's
-synchronous reset directly and the tester must hold them steady while it shifts.
+``LINK`` reads 0 within 4 ``clk_cfg`` cycles after ``rst_core_n`` falls, and the link is
+up within 12 ``clk_cfg`` cycles after the later of the two resets ends. A read in the
+first cycles of a core reset can still return 1, so after a core reset software waits
+until ``LINK`` has read 0 and then 1. In ``test_mode`` the synchronizers are bypassed, so
+the reset ports drive every register's synchronous reset directly and the tester must
+hold them steady while it shifts.
 
 Test mode and scan
 ------------------

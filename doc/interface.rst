@@ -56,8 +56,15 @@ Payload and grants
 Both are valid/ready ports. A beat or grant moves in a cycle in which valid and ready
 are both high. The payload port has no burst marker. The FEC sends the ``4 L`` beats of
 each grant in grant order, and may send them before or after the grant itself. The FIFO
-holds 2055 beats (2048 in its macros, 7 in registers), and ``fec_ready`` falls when it
-is full.
+holds 2055 beats (2048 in its macros, 7 in registers). ``fec_ready`` falls in the cycle
+after the beat that fills it is taken, and is high again in the second cycle after a
+burst reads a word from the FIFO. A grant dropped while its words lie at the head of the
+FIFO frees them too, and ``fec_ready`` is then high again in the sixth cycle after the
+cycle of the drop.
+
+A core reset empties the payload stream. The first beat taken after it is the first beat
+of the first grant of non-zero length taken after it, so the FEC starts its stream again
+with that grant.
 
 ``grant_ready`` is high while the 4-entry grant queue has room. A grant of length 0 is a
 time sync and sets the time counter to its start value in the third cycle after its
@@ -75,8 +82,8 @@ Frequency word
 A word presented with ``freq_valid`` in cycle ``t`` applies to the phase of every DAC
 word from cycle ``t + 13`` on, within a burst or between bursts. Words are taken in every
 cycle in which ``freq_valid`` is high, and the last one wins. While the core is in reset
-``freq_valid`` is ignored, and after a core reset the frequency is 0 until a word
-arrives.
+``freq_valid`` is ignored. If ``rst_core_n`` is first taken high in cycle ``n``, words are
+taken from cycle ``n + 2`` on, and the frequency is 0 until the first of them.
 
 Register port
 -------------
@@ -86,8 +93,11 @@ An access is a level request. The master drives ``cfg_req`` high with ``cfg_writ
 ``cfg_ack`` is high for exactly one cycle, with ``cfg_rdata`` (0 for a write or an
 error) and ``cfg_err``. The block ignores ``cfg_req`` in the cycle in which ``cfg_ack``
 is high, so the master may keep ``cfg_req`` high to start its next access in the
-following cycle. An access to a core resource takes about 6 ``clk_cfg`` cycles, and
-longer to a memory while a burst reads it.
+following cycle. ``cfg_ack`` comes in the next cycle for ``ID`` and ``LINK``, and at most
+7 ``clk_cfg`` cycles after the cycle in which ``cfg_req`` is first taken for a core
+resource, a memory included. At the rated clocks a register takes 5 cycles and a memory
+up to 6, and the seventh covers a synchronizer that resolves one edge late. Only an access
+right after a configuration reset waits longer, because it is held until the link is up.
 
 Register map
 ~~~~~~~~~~~~
@@ -100,7 +110,7 @@ Address    Name                Access  Bits   Reset         Function
 =========  ==================  ======  =====  ============  ==================================================
 0x000      ``ID``              RO      32     0x51555458    block identifier, served in the configuration domain
 0x001      ``LINK``            RO      1      0             1 while the link to the core is up, served in the configuration domain
-0x004      ``STATUS``          RO      7      0             [0] commit pending, [1] time synchronized, [2] burst active, [3] grant armed, [6:4] grants queued
+0x004      ``STATUS``          RO      7      0             [0] commit pending, [1] time synchronized, [2] ``dac_burst``, [3] grant armed, [6:4] grants in the queue, not yet evaluated
 0x005      ``COMMIT``          RW      1      0             write: mark the shadow settings pending; read: pending
 0x006      ``TIME``            RO      20     0             time counter when the access was performed
 0x008      ``DROP_LATE``       RO      16     0             grants dropped as late
@@ -108,8 +118,8 @@ Address    Name                Access  Bits   Reset         Function
 0x00A      ``DROP_UNSYNCED``   RO      16     0             grants dropped before the first time sync
 0x00B      ``UNDERRUN``        RO      16     0             payload words replaced by filler
 0x00C      ``BURSTS``          RO      16     0             bursts started
-0x010      ``PREAMBLE_WORDS``  shadow  8      16            ``P``, 0 to 192
-0x011      ``RAMP_WORDS``      shadow  6      4             ``R``, 0 to 32
+0x010      ``PREAMBLE_WORDS``  shadow  8      16            ``P``, 0 to 255, preamble words 192 and later read from the pilot addresses
+0x011      ``RAMP_WORDS``      shadow  6      4             ``R``, 0 to 63, a ramp of more than 32 words takes its profile's words modulo 32
 0x012      ``PILOT_PERIOD``    shadow  12     0             ``K``, 0 for no pilots
 0x013      ``TX_GAIN``         shadow  7      127           gain between the ramps
 0x014      ``FREQ_TRIM``       shadow  24     0             added to the frequency word
@@ -159,7 +169,8 @@ An access completes with ``cfg_err`` and has no effect when:
 * it is to a core resource while the core is in reset or the link is down.
 
 In the last case a write that was already on its way into the core when the core reset
-began may have been performed. Software repeats such an access after ``LINK`` reads 1.
+began may have been performed. Software repeats such an access once ``LINK`` has read 0
+and then 1 (integration notes, Resets).
 
 Where requests meet
 -------------------

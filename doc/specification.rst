@@ -278,10 +278,11 @@ Grant handling
 
 Grants enter a 4-entry queue. The head of the queue is evaluated in a cycle ``n_E`` in
 which no grant is armed and no earlier grant is still being judged. The judgement takes
-two register stages, so the grant is dropped or armed at the end of cycle ``n_E + 2``,
-and the next evaluation can follow in cycle ``n_E + 3``. A grant is evaluated at most 4
-cycles after it reaches the head of the queue with no grant armed, and the armed slot
-frees in the cycle after the armed grant starts.
+two register stages, so the grant is dropped or armed at the end of cycle ``n_E + 2``.
+A grant that waits in the queue behind a grant dropped by the judgement is evaluated in
+cycle ``n_E + 3`` of the dropped grant. A grant is evaluated at most 4 cycles after it
+reaches the head of the queue with no grant armed, and the armed slot frees in the cycle
+after the armed grant starts.
 
 The armed grant starts when the time counter equals its start. Let ``n_S`` be that
 cycle and ``C`` the burst's length in cycles, which is ``4 W`` at 8 lanes
@@ -344,11 +345,11 @@ behind that burst's words, so they are removed at the burst's last payload read.
 of any other dropped grant are removed as they arrive. Until then they take FIFO space
 like any other beat.
 
-A burst reads its payload words in order, one per 4 cycles. The framer reads each word
-between 20 and 8 cycles before the word's first sample reaches the DAC port. If the word
-has not been completed by the FEC at that point, the burst sends filler in its place,
-counts one underrun word, and removes that word from the stream when it arrives. The
-burst keeps its granted length and end time.
+A burst reads its payload words in order, one per 4 cycles. The framer reads each
+payload, pattern and ramp word between 20 and 8 cycles before the first sample that uses
+it reaches the DAC port. If a payload word has not been completed by the FEC at that
+point, the burst sends filler in its place, counts one underrun word, and removes that
+word from the stream when it arrives. The burst keeps its granted length and end time.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
