@@ -341,7 +341,21 @@ proc earlier_leaf {inst times mean} {
 }
 
 set port_changes {}
-set port_cells [port_registers]
+set port_cells {}
+set port_exempted {}
+foreach cell [port_registers] {
+    set exempt 0
+    foreach pattern $port_exempt {
+        if {[string match $pattern $cell]} {
+            set exempt 1
+        }
+    }
+    if {$exempt} {
+        lappend port_exempted $cell
+    } else {
+        lappend port_cells $cell
+    }
+}
 foreach clock {clk_core clk_cfg} {
     for {set round 1} {$round <= $port_rounds} {incr round} {
         set times [dict get [clock_arrivals] [list $clock ss]]
@@ -387,6 +401,9 @@ foreach clock {clk_core clk_cfg} {
     }
 }
 set report [open $out/reports/4_cts.port_registers.txt w]
+foreach cell $port_exempted {
+    puts $report "$cell exempt, left on its leaf"
+}
 foreach entry $port_changes {
     puts $report [format "%s round %s: %s %s at %s ps from the mean" {*}$entry]
 }

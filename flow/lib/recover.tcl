@@ -161,6 +161,11 @@ start_routes
 if {![recover_power $stage]} {
     error "no recovery floors for $stage"
 }
+
+# Recovery downsizes drivers without regard to their slew, which left four pins over the slew
+# limit at SS (run signoff-l8b-a89ddde), so the electrical repair follows it.
+estimate
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 estimate
 set hold_classes_deferred 0
 repair_hold $hold_margin

@@ -22,3 +22,8 @@ set port_window 25                          ;# ps
 set port_delay_cell BUFx2_ASAP7_75t_L
 set port_rounds 6
 set port_leaf_fanout 32                     ;# sinks on a leaf net that takes a late port register
+
+# The reset synchronizers take the asynchronous reset ports, which have no port budget, so they
+# stay on their own leaves. Moved to an earlier leaf 114 um away, the core reset synchronizer's
+# clock pins missed the clock slew limit (run signoff-l8b-a89ddde).
+set port_exempt {*u_core_reset.stage* *u_cfg_reset.stage*}
