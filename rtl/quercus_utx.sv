@@ -156,6 +156,7 @@ module quercus_utx #(
   logic        word_avail;
   logic        word_pop;
   logic [15:0] skip_words;
+  logic        word_received;
   logic [63:0] word_data;
   logic        word_data_valid;
 
@@ -165,6 +166,7 @@ module quercus_utx #(
     .fec_data        (fec_data),
     .fec_valid       (fec_valid),
     .fec_ready       (fec_ready),
+    .word_received   (word_received),
     .word_avail      (word_avail),
     .word_pop        (word_pop),
     .skip_words      (skip_words),
@@ -195,6 +197,7 @@ module quercus_utx #(
     .word_avail            (word_avail),
     .word_pop              (word_pop),
     .skip_words            (skip_words),
+    .word_received         (word_received),
     .word_data             (word_data),
     .word_data_valid       (word_data_valid),
     .shadow_preamble_words (shadow_preamble_words),

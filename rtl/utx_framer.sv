@@ -10,6 +10,7 @@ module utx_framer #(
   input  logic             word_avail,
   output logic             word_pop,
   output logic [15:0]      skip_words,      // words owed at the head of the stream
+  input  logic             word_received,   // a fourth beat was taken in the last cycle
   input  logic [63:0]      word_data,
   input  logic             word_data_valid,
   input  logic [7:0]       shadow_preamble_words,
@@ -158,6 +159,25 @@ module utx_framer #(
 
   assign queue_count_next = queue_count + 3'(input_push) - 3'(evaluate);
 
+  // OWED WORDS
+  // Granted words less the words received. The port closes at 49,152 owed words. Two more
+  // grants of 4,095 words can still be in flight then, and the sum stays within the 16-bit
+  // skip counts.
+  logic signed [16:0] owed_words;
+  logic signed [16:0] owed_words_next;
+
+  assign owed_words_next = owed_words + (input_valid ? 17'(input_grant[11:0]) : 17'sd0) - 17'(word_received);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_words <= '0;
+    end else begin
+      owed_words <= owed_words_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) owed_words < 17'sd57342);
+
   // The input register counts against the queue, so a grant taken now always finds room.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +189,7 @@ module utx_framer #(
       write_pointer <= write_pointer + 2'(input_push);
       read_pointer <= read_pointer + 2'(evaluate);
       queue_count <= queue_count_next;
-      grant_ready <= (queue_count_next + 3'(grant_take)) < 3'd4;
+      grant_ready <= ((queue_count_next + 3'(grant_take)) < 3'd4) & (owed_words_next < 17'sd49152);
     end
   end
 
@@ -185,6 +205,7 @@ module utx_framer #(
   logic [5:0]  active_ramp;
   logic [11:0] active_pilot;
   logic [17:0] ramp_symbols;      // symbols in the ramp-down
+  logic [17:0] symbols_left;      // symbols left in the sequencer
 
   logic [19:0] head_start;
   logic [11:0] head_length;
@@ -194,23 +215,17 @@ module utx_framer #(
   logic [19:0] check_start;
   logic [11:0] check_length;
   logic        check_unsynced;
-  logic        check_busy;
   logic        check_apply;
   logic [19:0] check_lead;
-  logic [3:0]  check_distance;    // top bits of the distance to the burst in the sequencer
-  logic [19:0] check_scaled;
 
   logic        judge_valid;
   logic [19:0] judge_start;
   logic [11:0] judge_length;
   logic        judge_unsynced;
   logic        judge_late;
-  logic        judge_busy;
-  logic        judge_behind;      // starts before the burst in the sequencer
-  logic        judge_far;         // starts 2^16 cycles or more after it
-  logic [19:0] judge_scaled;      // SYMBOLS times the distance, exact unless far
+  logic        judge_far;         // starts 2^16 cycles or more ahead
+  logic [17:0] judge_scaled;      // SYMBOLS times the lead, exact unless far
   logic        judge_apply;
-  logic [19:0] armed_scaled;      // SYMBOLS times armed_start, modulo 2^20
 
   assign evaluate = (queue_count != 3'd0) & !armed & !check_valid & !judge_valid;
   assign head_start = queue_start[read_pointer];
@@ -232,18 +247,14 @@ module utx_framer #(
       check_start <= head_start;
       check_length <= head_length;
       check_unsynced <= queue_unsynced[read_pointer];
-      check_busy <= burst_run;
       check_apply <= head_apply;
     end
   end
 
-  // Only the burst in the sequencer can still be ahead of a grant that is not late.
-  // Its end is compared in symbols, start + 16 W / SYMBOLS, to stay free of a division.
-  // The scaled distance is formed modulo 2^20, which is exact for any distance below
-  // 2^16, and 16 W / SYMBOLS never reaches 2^16.
+  // Only the burst in the sequencer can still be ahead of a grant that is not late. Its
+  // rest is compared in symbols, SYMBOLS times the lead against symbols_left, to stay free
+  // of a division. A lead of 2^16 or more never overlaps, since no burst is that long.
   assign check_lead = check_start - time_count;
-  assign check_distance = 4'((check_start - armed_start) >> 16);
-  assign check_scaled = 20'(SYMBOLS) * check_start - armed_scaled;
 
   always_ff @(posedge clk) begin
     if (check_valid) begin
@@ -251,10 +262,8 @@ module utx_framer #(
       judge_length <= check_length;
       judge_unsynced <= check_unsynced;
       judge_late <= signed'(check_lead) < 20'sd8;
-      judge_busy <= check_busy;
-      judge_behind <= check_distance[3];
-      judge_far <= check_distance[2:0] != 3'd0;
-      judge_scaled <= check_scaled;
+      judge_far <= check_lead[19:16] != 4'd0;
+      judge_scaled <= 18'(SYMBOLS) * 18'(check_lead[15:0]);
       judge_apply <= check_apply;
     end
   end
@@ -263,25 +272,48 @@ module utx_framer #(
   logic arm;
   logic drop;
 
-  assign overlap = judge_busy & (judge_behind | (!judge_far & (judge_scaled < {2'd0, burst_words, 4'd0})));
-  assign event_drop_unsynced = judge_valid & judge_unsynced;
-  assign event_drop_late = judge_valid & !judge_unsynced & judge_late;
-  assign event_drop_overlap = judge_valid & !judge_unsynced & !judge_late & overlap;
+  assign overlap = burst_run & !judge_far & (judge_scaled < symbols_left);
   assign arm = judge_valid & !judge_unsynced & !judge_late & !overlap;
   assign drop = judge_valid & !arm;
 
   // ARMED GRANT
-  logic start_hit;
+  // The armed grant is judged again in every cycle, because a sync can move the counter
+  // past its start or onto it while the plan or the sequencer is not ready.
+  logic        armed_behind;      // start behind the counter, or 2^19 or more ahead
+  logic        armed_due;
+  logic        armed_late;
+  logic        armed_overlap;
+  logic        armed_drop;
+  logic        plan_ready;        // burst_words holds the armed grant's length
+  logic        plan_ready_next;
+  logic        run_more;          // the sequencer still runs in the next cycle
+  logic        run_more_next;
+  logic        start_allowed;     // plan ready and sequencer free in this cycle
+  logic        start_hit;
 
-  assign start_hit = armed & (time_count == armed_start);
+  assign armed_behind = signed'(armed_start - time_count) < 20'sd0;
+  assign armed_due = time_count == armed_start;
+  assign armed_late = armed & (armed_behind | (armed_due & !plan_ready));
+  assign armed_overlap = armed & armed_due & plan_ready & run_more;
+  assign armed_drop = armed_late | armed_overlap;
+
+  // The start condition is registered a cycle ahead, so that start_hit stays one compare
+  // deep. A burst started now always runs in the next cycle.
+  assign run_more = burst_run & (symbols_left > 18'(SYMBOLS));
+  assign run_more_next = start_hit | (run_more & (symbols_left > 18'(2 * SYMBOLS)));
+  assign start_hit = armed & armed_due & start_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (arm) begin
-      armed <= 1'b1;
-    end else if (start_hit) begin
-      armed <= 1'b0;
+      start_allowed <= 1'b0;
+    end else begin
+      if (arm) begin
+        armed <= 1'b1;
+      end else if (start_hit | armed_drop) begin
+        armed <= 1'b0;
+      end
+      start_allowed <= plan_ready_next & !run_more_next;
     end
   end
 
@@ -290,9 +322,16 @@ module utx_framer #(
       armed_start <= judge_start;
       armed_length <= judge_length;
       armed_apply <= judge_apply;
-      armed_scaled <= 20'(SYMBOLS) * judge_start;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) start_allowed == (plan_ready & !run_more));
+  assert property (@(posedge clk) disable iff (!rst_n) !(judge_valid & armed));
+
+  // DROP EVENTS
+  assign event_drop_unsynced = judge_valid & judge_unsynced;
+  assign event_drop_late = (judge_valid & !judge_unsynced & judge_late) | armed_late;
+  assign event_drop_overlap = (judge_valid & !judge_unsynced & !judge_late & overlap) | armed_overlap;
 
   // COMMIT CLAIM
   // The claim is held one cycle past commit_done, until the register file has
@@ -307,7 +346,7 @@ module utx_framer #(
       done_seen <= commit_done;
       if (arm & judge_apply) begin
         commit_claimed <= 1'b1;
-      end else if (done_seen) begin
+      end else if (done_seen | (armed_drop & armed_apply)) begin
         commit_claimed <= 1'b0;
       end
     end
@@ -383,6 +422,7 @@ module utx_framer #(
       divide_steps <= '0;
       divide_done <= 1'b0;
       divide_keep <= 1'b0;
+      plan_ready <= 1'b0;
     end else begin
       if (evaluate) begin
         divide_steps <= 3'd6;
@@ -395,8 +435,11 @@ module utx_framer #(
       end else if (arm) begin
         divide_keep <= 1'b1;
       end
+      plan_ready <= plan_ready_next;
     end
   end
+
+  assign plan_ready_next = !evaluate & ((divide_done & divide_keep) | plan_ready);
 
   always_ff @(posedge clk) begin
     if (divide_done & divide_keep) begin
@@ -445,7 +488,6 @@ module utx_framer #(
   logic [5:0]            pilot_index;
   logic [11:0]           pilot_gap;
   logic [11:0]           payload_left;
-  logic [17:0]           symbols_left;
   logic [7:0]            ramp_cycle;
   logic [6:0]            down_cycle;
   logic [PHASE_BITS-1:0] cycle_phase;
@@ -497,7 +539,7 @@ module utx_framer #(
       burst_apply <= 1'b0;
       payload_left <= '0;
     end else begin
-      burst_run <= start_hit | (burst_run & (symbols_left > 18'(SYMBOLS)));
+      burst_run <= start_hit | run_more;
       burst_start <= start_hit;
       if (start_hit) begin
         burst_apply <= armed_apply;
@@ -625,7 +667,13 @@ module utx_framer #(
       skip_later <= '0;
       skip_words <= '0;
     end else begin
-      dropped_words <= drop ? judge_length : 12'd0;
+      if (drop) begin
+        dropped_words <= judge_length;
+      end else if (armed_drop) begin
+        dropped_words <= armed_length;
+      end else begin
+        dropped_words <= 12'd0;
+      end
       skip_later <= handover ? 16'(dropped_words) : skip_later + 16'(dropped_words);
       if (handover) begin
         skip_words <= underrun ? skip_later_late : skip_later;

@@ -5,6 +5,7 @@ module utx_payload_fifo (
   input  logic [15:0] fec_data,
   input  logic        fec_valid,
   output logic        fec_ready,
+  output logic        word_received,  // a fourth beat was taken in the last cycle
   output logic        word_avail,
   input  logic        word_pop,
   input  logic [15:0] skip_words,   // words owed at the head of the stream
@@ -104,6 +105,7 @@ module utx_payload_fifo (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= '0;
+      word_received <= 1'b0;
       hold_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -112,6 +114,7 @@ module utx_payload_fifo (
       word_avail <= 1'b0;
       fec_ready <= 1'b0;
     end else begin
+      word_received <= beat_taken && (beat_count == 2'd3);
       if (beat_taken) begin
         beat_count <= beat_count + 2'd1;
         hold_valid <= (beat_count == 2'd3) || hold_kept;
@@ -130,6 +133,9 @@ module utx_payload_fifo (
 
   // A pop comes only when no owed word is stored, so it reads the head
   assert property (@(posedge clk) disable iff (!rst_n) word_pop |-> (kept_words == stored_words));
+
+  // The framer's grant port bounds the owed words, so the balance never wraps
+  assert property (@(posedge clk) disable iff (!rst_n) balance >= -17'sd57342);
 
   // MACROS
 
