@@ -42,7 +42,9 @@
       "+test=frequency",
       "+test=sign",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=sync_grants",
+      "+test=owed_words"
     ],
     "defines": {"UTX_LANES": "6", "UTX_TOP": "quercus_utx", "UTX_CASES": "\"tests/cases\""}
   },

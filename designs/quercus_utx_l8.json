@@ -65,7 +65,9 @@
       "+test=frequency",
       "+test=sign",
       "+test=core_reset",
-      "+test=cfg_reset"
+      "+test=cfg_reset",
+      "+test=sync_grants",
+      "+test=owed_words"
     ],
     "defines": {
       "UTX_LANES": "8",

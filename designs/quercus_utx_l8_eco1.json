@@ -66,6 +66,8 @@
       "+test=sign",
       "+test=core_reset",
       "+test=cfg_reset",
+      "+test=sync_grants",
+      "+test=owed_words",
       "+test=invert"
     ],
     "defines": {

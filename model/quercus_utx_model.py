@@ -1,3 +1,4 @@
+import bisect
 import math
 from dataclasses import dataclass, field, replace
 
@@ -13,7 +14,9 @@ RAMP_DOWN_BASE = 32
 START_LATENCY = 12
 FREQUENCY_LATENCY = 13
 LEAD_CYCLES = 8
+WIDTH_READY_CYCLES = 8
 PENDING_CLEAR_CYCLES = 16
+OWED_LIMIT = 49152
 
 SINE_TABLE = tuple(math.floor(127 * math.sin((i + 0.5) * math.pi / 128) + 0.5) for i in range(64))
 DEFAULT_COEFFICIENTS = (5, -23, 3, 51, -30, -108, 129, 511, 511, 129, -108, -30, 51, 3, -23, 5)
@@ -467,6 +470,9 @@ class GrantRecord:
     settings: Settings = None
     cycles: int = 0
     took_commit: bool = False
+    armed_drop: object = False
+    drop_lo: int = 0
+    drop_hi: int = 0
     stream_offset: int = 0
     burst_cycles_shown: int = 0
     changes: list = field(default_factory=list)
@@ -479,9 +485,10 @@ class Epoch:
     syncs: list = field(default_factory=list)
     queue: list = field(default_factory=list)
     synced: bool = False
-    last_armed: GrantRecord = None
+    last_burst: GrantRecord = None
     settings: Settings = field(default_factory=Settings)
     stream_words: int = 0
+    handshakes: list = field(default_factory=list)
 
 
 @dataclass
@@ -536,7 +543,8 @@ class Simulation:
         self.memory = {}
         self.untaken_commit = None
         self.commit_windows = []
-        self.epochs = [Epoch(0, 0)]
+        self.epochs = [Epoch(0, 0, self.epoch_syncs(0))]
+        self.word_times = [[] for _ in range(len(self.core_resets) + 1)]
         self.port_lo = self.port_hi = -1
 
     # CHECKS
@@ -559,6 +567,17 @@ class Simulation:
         index = sum(1 for reset in self.core_resets if reset.start <= cycle)
         return index
 
+    def epoch_syncs(self, index):
+        # Every sync is taken in its own cycle, so the whole time base of an epoch is known
+        # before its grants are judged.
+        syncs = [event for event in self.events if event.kind == "GRANT" and event.length == 0]
+        return [(event.cycle + 3, event.start % TIME_MODULUS)
+                for event in sorted(syncs, key=lambda event: event.cycle)
+                if self.epoch_at(event.cycle) == index]
+
+    def next_sync(self, epoch, cycle):
+        return next((valid for valid, _ in epoch.syncs if valid > cycle), None)
+
     def time_at(self, epoch, cycle):
         base = None
         for valid_cycle, value in epoch.syncs:
@@ -567,6 +586,30 @@ class Simulation:
         if base is None:
             return None
         return (base[1] + cycle - base[0]) % TIME_MODULUS
+
+    # OWED WORDS
+
+    def owed_words(self, epoch, cycle, latest):
+        """Return the owed-word count that decides grant_ready in a cycle, counting the grants
+        whose handshake window ends (latest False) or starts (latest True) two cycles before."""
+        granted = sum(length for lo, hi, length in epoch.handshakes if (lo if latest else hi) <= cycle - 2)
+        return granted - bisect.bisect_right(self.word_times[epoch.index], cycle - 2)
+
+    def owed_ready(self, epoch, cycle, latest):
+        """Return the first cycle from the given one in which the owed words allow a handshake,
+        or None if that never comes."""
+        last = max((hi for _, hi, _ in epoch.handshakes), default=cycle)
+        while cycle - 2 <= last:
+            if self.owed_words(epoch, cycle, latest) < OWED_LIMIT:
+                return cycle
+            cycle += 1
+        needed = sum(length for _, _, length in epoch.handshakes) - OWED_LIMIT + 1
+        times = self.word_times[epoch.index]
+        if needed <= 0:
+            return cycle
+        if needed > len(times):
+            return None
+        return max(cycle, times[needed - 1] + 2)
 
     # GRANTS
 
@@ -584,6 +627,9 @@ class Simulation:
                            if queued.handshake_lo <= event.cycle <= queued.evaluate_hi + 3)
             if possible >= 4:
                 self.fail("sync grant %d at cycle %d may meet a full queue" % (grant.index, event.cycle))
+            if self.owed_words(epoch, event.cycle, True) >= OWED_LIMIT:
+                self.fail("sync grant %d at cycle %d may meet grant_ready low for owed words"
+                          % (grant.index, event.cycle))
             grant.handshake_lo = grant.handshake_hi = event.cycle
             grant.evaluate_lo = grant.evaluate_hi = event.cycle
             return
@@ -591,6 +637,11 @@ class Simulation:
             ahead = epoch.queue[-4]
             lo = max(lo, ahead.evaluate_lo + 1)
             hi = max(hi, ahead.evaluate_hi + 3)
+        lo = self.owed_ready(epoch, lo, False)
+        hi = self.owed_ready(epoch, hi, True)
+        if hi is None:
+            self.fail("grant %d at cycle %d waits for owed words that never arrive"
+                      % (grant.index, event.cycle))
         grant.handshake_lo = lo
         grant.handshake_hi = hi
         free_lo = free_hi = -1
@@ -611,7 +662,6 @@ class Simulation:
                           % (grant.index, event.cycle, reset.start))
         if grant.sync:
             grant.fate = "sync"
-            epoch.syncs.append((event.cycle + 3, event.start % TIME_MODULUS))
             epoch.synced = True
             self.synced.change(event.cycle, event.cycle + 4, set_to(True))
             return
@@ -619,15 +669,36 @@ class Simulation:
         grant.stream_offset = epoch.stream_words
         epoch.stream_words += event.length
         epoch.queue.append(grant)
+        epoch.handshakes.append((grant.handshake_lo, grant.handshake_hi, event.length))
         self.queued.change(grant.handshake_lo, grant.handshake_hi + 1, add(1))
         self.queued.change(grant.evaluate_lo, grant.evaluate_hi + 1, add(-1))
 
         if not epoch.synced:
-            self.drop(grant, "unsynced", "drop_unsynced")
+            self.drop(grant, "unsynced", [("unsynced", grant.evaluate_lo + 2, False)])
             return
-        for valid_cycle, _ in epoch.syncs:
-            if grant.evaluate_lo - 1 <= valid_cycle <= grant.evaluate_hi + 1:
-                self.fail("grant %d is evaluated while a sync takes effect" % grant.index)
+        syncs_near = [valid for valid, _ in epoch.syncs
+                      if grant.evaluate_lo - 1 <= valid <= grant.evaluate_hi + 1]
+        if not syncs_near:
+            self.check_lead_margin(grant, epoch)
+
+        # A sync near the evaluation is judged for every cycle that the evaluation may take,
+        # and the outcome must be the same for all of them.
+        cycles = range(grant.evaluate_lo, grant.evaluate_hi + 1)
+        outcomes = [self.judge(grant, epoch, cycle) for cycle in cycles]
+        fates = sorted({fate for fate, _, _ in outcomes})
+        if len(fates) > 1:
+            self.fail("grant %d is %s depending on its evaluation cycle" % (grant.index, " or ".join(fates)))
+        starts = sorted({cycle for _, cycle, _ in outcomes})
+        if fates[0] == "armed":
+            if len(starts) > 1:
+                self.fail("grant %d starts in cycle %d to %d depending on its evaluation cycle"
+                          % (grant.index, starts[0], starts[-1]))
+            self.arm(grant, epoch, starts[0], pending_accesses)
+        else:
+            self.drop(grant, fates[0], outcomes)
+
+    def check_lead_margin(self, grant, epoch):
+        event = grant.event
         early = self.time_at(epoch, grant.evaluate_lo)
         if early is None:
             self.fail("grant %d is evaluated before the time counter is set" % grant.index)
@@ -635,50 +706,81 @@ class Simulation:
         distance_late = distance_early - (grant.evaluate_hi - grant.evaluate_lo)
         if distance_late < -(TIME_MODULUS // 2):
             self.fail("grant %d is evaluated across the half-wrap of its distance" % grant.index)
-        if distance_late >= LEAD_CYCLES + GRANT_MARGIN:
-            late = False
-        elif distance_early < LEAD_CYCLES - GRANT_MARGIN:
-            late = True
-        else:
+        if distance_late < LEAD_CYCLES + GRANT_MARGIN and distance_early >= LEAD_CYCLES - GRANT_MARGIN:
             self.fail("grant %d (start %05x) is within %d cycles of the lead bound, distance %d to %d"
                       % (grant.index, event.start, GRANT_MARGIN, distance_late, distance_early))
-        if late:
-            self.drop(grant, "late", "drop_late")
-            return
-        if self.overlaps(grant, epoch.last_armed):
-            self.drop(grant, "overlap", "drop_overlap")
-            return
-        self.arm(grant, epoch, distance_early, pending_accesses)
 
-    def overlaps(self, grant, burst):
-        """Judge a grant against the last armed burst, which is in the sequencer from the cycle
-        after its start to its last burst cycle. Its start value is compared, which a sync does
-        not move, and a grant evaluated after it has left is compared with nothing."""
-        if burst is None:
-            return False
-        last_busy = burst.start_cycle + burst.cycles
-        if grant.evaluate_lo > last_busy:
-            return False
-        gap = time_distance(grant.event.start, burst.event.start) - burst.cycles
-        if gap >= GRANT_MARGIN or gap == 0:
-            overlap = False
-        elif gap <= -GRANT_MARGIN or gap == -1:
-            overlap = True
-        else:
-            self.fail("grant %d starts %d cycles from the end of the burst of grant %d"
-                      % (grant.index, gap, burst.index))
-        if overlap and grant.evaluate_hi > last_busy:
-            self.fail("grant %d may be evaluated after the burst of grant %d has left the sequencer"
-                      % (grant.index, burst.index))
-        return overlap
+    def judge(self, grant, epoch, evaluation):
+        """Return the fate of a grant evaluated in the given cycle, the cycle of its drop or
+        start, and whether it was armed before."""
+        counter = self.time_at(epoch, evaluation + 1)
+        if counter is None:
+            self.fail("grant %d is evaluated before the time counter is set" % grant.index)
+        lead = time_distance(grant.event.start, counter)
+        if lead < LEAD_CYCLES:
+            return "late", evaluation + 2, False
 
-    def drop(self, grant, fate, counter):
+        # Rule 3 compares the start on the current count with the last cycle of the burst in
+        # the sequencer. A grant that passes rule 2 starts after any burst that has left.
+        burst = epoch.last_burst
+        if burst is not None and burst.start_cycle + burst.cycles >= evaluation + 2:
+            gap = evaluation + 1 + lead - (burst.start_cycle + burst.cycles)
+            if -GRANT_MARGIN < gap < GRANT_MARGIN and gap not in (0, -1):
+                self.fail("grant %d starts %d cycles from the end of the burst of grant %d"
+                          % (grant.index, gap, burst.index))
+            if gap < 0:
+                return "overlap", evaluation + 2, False
+        return self.follow_armed(grant, epoch, evaluation)
+
+    def follow_armed(self, grant, epoch, evaluation):
+        """Judge the armed grant again in every cycle from the third after its evaluation, as
+        syncs move the counter under it."""
+        burst = epoch.last_burst
+        last = None if burst is None else burst.start_cycle + burst.cycles
+        cycle = evaluation + 3
+        while True:
+            lead = time_distance(grant.event.start, self.time_at(epoch, cycle))
+            if lead < 0:
+                return "late", cycle, True
+            if lead == 0:
+                if cycle < evaluation + WIDTH_READY_CYCLES:
+                    return "late", cycle, True
+                if last is not None and last > cycle:
+                    return "overlap", cycle, True
+                return "armed", cycle, True
+            following = self.next_sync(epoch, cycle)
+            cycle = cycle + lead if following is None else min(cycle + lead, following)
+
+    def drop(self, grant, fate, outcomes):
         grant.fate = fate
-        grant.free_lo = grant.evaluate_lo + 1
-        grant.free_hi = grant.evaluate_hi + 1
-        self.counters[counter].change(grant.evaluate_lo, grant.evaluate_hi + 1, add(1))
+        judged = [cycle for _, cycle, armed in outcomes if not armed]
+        armed = [cycle for _, cycle, armed in outcomes if armed]
+        lo = hi = None
+        if judged:
+            lo = grant.evaluate_lo
+            hi = grant.evaluate_hi
+        if armed:
+            lo = min(armed) if lo is None else min(lo, min(armed))
+            hi = max(armed) if hi is None else max(hi, max(armed))
+        grant.drop_lo = lo
+        grant.drop_hi = hi
+        grant.free_lo = lo + 1
+        grant.free_hi = hi + 1
+        counter = self.counters["drop_" + fate].change(lo, hi + 1, add(1))
+        if not armed:
+            return
 
-    def arm(self, grant, epoch, distance, pending_accesses):
+        # An armed grant that is dropped leaves its claim on a pending commit to the next
+        # grant armed, so the commit is left untaken here.
+        grant.armed_drop = True if not judged else None
+        raised = grant.evaluate_hi + 1 if not judged else hi + 1
+        grant.changes += [
+            counter,
+            self.armed.change(grant.evaluate_lo, raised, set_to(True)),
+            self.armed.change(min(armed), max(armed) + 1, set_to(False)),
+        ]
+
+    def arm(self, grant, epoch, start, pending_accesses):
         for access in pending_accesses:
             if access.window.perform_lo > grant.evaluate_hi + 1:
                 break
@@ -689,7 +791,7 @@ class Simulation:
             if lo <= grant.evaluate_hi + 1 and hi >= grant.evaluate_lo - 1:
                 self.fail("a commit window %d-%d meets the arming of grant %d" % (lo, hi, grant.index))
         grant.fate = "armed"
-        grant.start_cycle = grant.evaluate_lo + distance
+        grant.start_cycle = start
         if self.untaken_commit is not None:
             grant.settings = self.untaken_commit
             grant.took_commit = True
@@ -700,7 +802,7 @@ class Simulation:
             grant.settings = epoch.settings
         epoch.settings = grant.settings
         grant.cycles = burst_cycles(grant.settings, grant.event.length, self.lanes)
-        epoch.last_armed = grant
+        epoch.last_burst = grant
         grant.free_lo = grant.free_hi = grant.start_cycle + 1
         start = grant.start_cycle
         end = start + grant.cycles
@@ -730,13 +832,21 @@ class Simulation:
                     grant.stream_offset = epoch.stream_words
                     epoch.stream_words += grant.event.length
                     epoch.queue.append(grant)
+                    epoch.handshakes.append((grant.handshake_lo, grant.handshake_hi, grant.event.length))
                     grant.free_lo = grant.free_hi = reset.start
                     self.queued.change(grant.handshake_lo, grant.handshake_hi + 1, add(1))
                 index += 1
             for grant in epoch.queue:
-                if grant.fate != "armed":
+                if grant.fate == "armed":
+                    leaves = grant.start_cycle
+                elif grant.armed_drop is not False:
+                    if grant.drop_lo < reset.start <= grant.drop_hi:
+                        self.fail("grant %d may be dropped across the core reset at %d"
+                                  % (grant.index, reset.start))
+                    leaves = grant.drop_lo
+                else:
                     continue
-                if grant.start_cycle >= reset.start:
+                if leaves >= reset.start:
                     grant.fate = "cleared"
                 for timeline, change in grant.changes:
                     if change[1] >= reset.start:
@@ -749,7 +859,8 @@ class Simulation:
             self.active.change(lo, hi, set_to(0))
             self.shadow = dict(RESET_SHADOW)
             self.untaken_commit = None
-            self.epochs.append(Epoch(len(self.epochs), reset.end + RESET_RELEASE))
+            number = len(self.epochs)
+            self.epochs.append(Epoch(number, reset.end + RESET_RELEASE, self.epoch_syncs(number)))
         else:
             index = grant_index
         self.link.change(reset.start, reset.end + 30, set_to(False))
@@ -888,7 +999,7 @@ class Simulation:
         return times
 
     def epoch_streams(self, times):
-        streams = [[] for _ in self.epochs]
+        streams = [[] for _ in range(len(self.core_resets) + 1)]
         for index, time in enumerate(times):
             streams[self.epoch_at(time)].append(index)
         return streams
@@ -925,9 +1036,9 @@ class Simulation:
         cut = self.truncation(burst)
         if cut is not None and cut <= due - 8:
             return None
-        if grant.evaluate_lo > due - 8:
+        if grant.drop_lo > due - 8:
             return None
-        if grant.evaluate_hi + 1 >= due - 20:
+        if grant.drop_hi + 1 >= due - 20:
             self.fail("grant %d is dropped within the last payload read of grant %d"
                       % (grant.index, burst.index))
         return due - 8
@@ -974,6 +1085,10 @@ class Simulation:
 
     def run(self):
         self.check_quiet()
+        times = self.beat_times()
+        streams = self.epoch_streams(times)
+        for index, stream in enumerate(streams):
+            self.word_times[index] = [times[beat] for beat in stream[3::4]]
         results = [AccessResult(event, window) for event, window in zip(self.access_events, self.windows)]
         grant_index = 0
         access_index = 0
@@ -1010,11 +1125,9 @@ class Simulation:
                 self.process_access(access)
                 access_index += 1
 
-        times = self.beat_times()
-        streams = self.epoch_streams(times)
         free_cycles = {}
         bursts = []
-        last_armed = {}
+        last_burst = {}
         for grant in self.grants:
             if grant.sync or grant.fate in ("", "cleared"):
                 continue
@@ -1022,18 +1135,18 @@ class Simulation:
             stream = streams[grant.epoch]
             words = self.payload_words(grant, stream, times)
             if grant.fate != "armed":
-                behind = self.behind_burst(grant, last_armed.get(grant.epoch))
+                behind = self.behind_burst(grant, last_burst.get(grant.epoch))
                 for complete, _ in words:
                     if complete is None:
                         continue
                     if behind is None:
-                        free = max(complete, grant.evaluate_hi) + 8
+                        free = max(complete, grant.drop_hi) + 8
                     else:
                         free = max(complete + 8, behind)
                     free_cycles.setdefault(grant.epoch, []).append(free)
                 continue
             bursts.append(self.build_burst(grant, epoch, words, free_cycles))
-            last_armed[grant.epoch] = grant
+            last_burst[grant.epoch] = grant
         self.check_fifo(streams, times, free_cycles)
         for result in results:
             self.resolve_read(result)

@@ -283,30 +283,273 @@ def test_sync_back_while_idle_lets_a_grant_start_before_the_old_end(lanes):
 
 
 @pytest.mark.parametrize("lanes", [6, 8])
-def test_sync_back_under_the_running_burst_drops_a_grant(lanes):
-    # The same sync 100 cycles into A leaves A in the sequencer. B is compared with A's start
-    # value, which lies 2^17 after B's start.
+@pytest.mark.parametrize("offset, fate", [(200, "overlap"), (600, "armed")])
+def test_sync_back_under_the_running_burst_compares_its_end(lanes, offset, fate):
+    # The same sync 100 cycles into A moves the counter back by 2^17 and leaves A in the
+    # sequencer. B lies far before A's start value, and is compared with A's last cycle on the
+    # new count instead, 431 cycles after the sync takes effect at 6 lanes and 297 at 8.
     counter = A_COUNTER + 100 - 0x20000
-    result, fates = overlap_case(lanes, A_CYCLE + 120, counter + 600, sync=(A_CYCLE + 100, counter))
-    assert fates == ["armed", "overlap"]
-    assert [access.data for access in result.accesses][-2:] == [1, 1]
+    result, fates = overlap_case(lanes, A_CYCLE + 120, counter + offset, sync=(A_CYCLE + 100, counter))
+    assert fates == ["armed", fate]
+    overlapping = int(fate == "overlap")
+    assert [access.data for access in result.accesses][-2:] == [overlapping, 2 - overlapping]
+    if fate == "armed":
+        assert result.grants[-1].start_cycle == A_CYCLE + 103 + offset
 
 
 @pytest.mark.parametrize("lanes", [6, 8])
-@pytest.mark.parametrize("ahead, fate", [((1 << 19) - 60, "overlap"), ((1 << 19) - 300, "armed")])
+@pytest.mark.parametrize("ahead, fate", [((1 << 19) - 60, "armed"), ((1 << 19) - 300, "armed"),
+                                         ((1 << 19) + 40, "late")])
 def test_grant_almost_half_a_wrap_ahead(lanes, ahead, fate):
-    # B arrives 150 cycles into A. A start 2^19 - 60 cycles ahead of the counter lies 2^19 + 90
-    # cycles after A's start and reads as before it, while one 2^19 - 300 ahead does not.
+    # B arrives 150 cycles into A. A start up to 2^19 - 1 cycles ahead of the counter is armed
+    # whatever burst runs, and one 2^19 or more ahead reads as behind the counter.
     result, fates = overlap_case(lanes, A_CYCLE + 150, A_COUNTER + 150 + ahead)
     assert fates == ["armed", fate]
-    assert result.accesses[-2].data == int(fate == "overlap")
+    assert result.accesses[-2].data == 0
+    if fate == "armed":
+        assert result.grants[-1].start_cycle == A_CYCLE + 150 + ahead
 
 
 @pytest.mark.parametrize("lanes", [6, 8])
-def test_evaluation_as_the_burst_leaves_is_refused(lanes):
-    # A sync 40 cycles before A's last cycle puts B's start inside A's window, and B arrives as A
-    # leaves the sequencer, so its fate depends on the exact cycle of its evaluation.
-    last = A_CYCLE + a_cycles(lanes)
-    counter = last - 40 - 43 - 3000
-    with pytest.raises(model.AmbiguousCase, match="left the sequencer"):
-        overlap_case(lanes, last - 2, A_COUNTER + a_cycles(lanes) // 2, sync=(last - 40, counter))
+def test_start_at_the_end_on_the_new_count(lanes):
+    # After a sync back under A, a start on A's last cycle joins A and one a cycle earlier
+    # overlaps it. A start 5 cycles before that end is refused, since the cases keep every
+    # start but these two 16 cycles clear of the bound.
+    sync = (A_CYCLE + 100, A_COUNTER + 100 - 0x20000)
+    end = sync[1] + a_cycles(lanes) - 103
+    result, fates = overlap_case(lanes, A_CYCLE + 120, end, sync=sync)
+    assert fates == ["armed", "armed"]
+    assert result.grants[-1].start_cycle == A_CYCLE + a_cycles(lanes)
+    assert result.bursts[0].first_cycle + len(result.bursts[0].lines) == result.bursts[1].first_cycle
+    _, fates = overlap_case(lanes, A_CYCLE + 120, end - 1, sync=sync)
+    assert fates == ["armed", "overlap"]
+    with pytest.raises(model.AmbiguousCase, match="cycles from the end"):
+        overlap_case(lanes, A_CYCLE + 120, end - 5, sync=sync)
+
+
+# ARMED GRANT UNDER A SYNC
+# Burst A (100 words, one tail word) starts in cycle 2000. Grant B is armed during A, to join
+# it, or after A, and a sync then moves the counter under B.
+
+TAIL = Settings(preamble_words=0, ramp_words=1)
+
+
+def tail_setup():
+    return [
+        Event("CFGW", 150, address=model.REG_PREAMBLE_WORDS, data=0),
+        Event("CFGW", 150, address=model.REG_RAMP_WORDS, data=1),
+        Event("CFGW", 150, address=model.PATTERN_X_BASE, data=0x12345678),
+        Event("CFGW", 150, address=model.PATTERN_Y_BASE, data=0x9ABCDEF0),
+        Event("CFGW", 150, address=model.RAMP_BASE, data=0x0FFFFFFF),
+        Event("CFGW", 150, address=model.RAMP_BASE + model.RAMP_DOWN_BASE, data=0x0FFFFFFF),
+        Event("CFGW", 150, address=model.REG_COMMIT, data=1),
+    ]
+
+
+def tail_cycles(lanes, length=100):
+    return model.burst_cycles(TAIL, length, lanes)
+
+
+def armed_case(lanes, b_cycle, b_start, syncs, later=(), accesses=()):
+    """Return the simulation of A, of grant B (10 words) presented in b_cycle, of the syncs
+    (cycle, counter), of later grants (cycle, counter, length) and of further accesses."""
+    events = tail_setup() + list(accesses) + [
+        Event("GRANT", 40, start=0, length=0),
+        Event("BEATS", 50, count=4 * 110),
+        Event("GRANT", 1000, start=A_COUNTER, length=100),
+        Event("GRANT", b_cycle, start=b_start % model.TIME_MODULUS, length=10),
+        Event("CFGR", A_CYCLE + 4000, address=model.REG_DROP_LATE),
+        Event("CFGR", A_CYCLE + 4000, address=model.REG_DROP_OVERLAP),
+        Event("CFGR", A_CYCLE + 4000, address=model.REG_BURSTS),
+        Event("END", A_CYCLE + 5000),
+    ]
+    for cycle, counter in syncs:
+        events.append(Event("GRANT", cycle, start=counter % model.TIME_MODULUS, length=0))
+    for cycle, counter, length in later:
+        events.append(Event("GRANT", cycle, start=counter % model.TIME_MODULUS, length=length))
+        events.append(Event("BEATS", cycle, count=4 * length))
+    events.sort(key=lambda event: event.cycle)
+    beats = sum(event.count for event in events if event.kind == "BEATS")
+    result = model.simulate(events, [index & 0xFFFF for index in range(beats)], lanes)
+    grants = [grant for grant in result.grants if not grant.sync]
+    return result, grants, [access.data for access in result.accesses][-3:]
+
+
+# Grant G is presented after A has ended.
+G_CYCLE = A_CYCLE + 1000
+
+
+def counter_at(cycle):
+    # Counter of a cycle before any further sync
+    return cycle - 43
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_forward_sync_under_the_running_burst(lanes):
+    # B is armed to join A. A sync 100 cycles into A puts the counter 199 cycles ahead, so B
+    # comes due while A runs, and it is dropped as overlapping in that cycle. A runs to its end
+    # and grant C, judged on the new count, joins A.
+    last = A_CYCLE + tail_cycles(lanes)
+    result, grants, reads = armed_case(lanes, A_CYCLE + 20, counter_at(last),
+                                       [(A_CYCLE + 100, counter_at(A_CYCLE + 103) + 199)],
+                                       [(A_CYCLE + 200, counter_at(last) + 199, 10)])
+    a, b, c = grants
+    assert (b.fate, b.armed_drop, b.drop_lo, b.drop_hi) == ("overlap", True, last - 199, last - 199)
+    assert (c.fate, c.start_cycle) == ("armed", last)
+    assert len(result.bursts[0].lines) == tail_cycles(lanes)
+    assert result.bursts[1].first_cycle == result.bursts[0].first_cycle + tail_cycles(lanes)
+    assert reads == [0, 1, 2]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+@pytest.mark.parametrize("before, shift, fate, moved", [
+    (2, 3, "late", 0),            # B's start falls behind the counter
+    (1, 1, "overlap", 0),         # B comes due in A's last cycle but one
+    (0, 0, "armed", 0),           # the sync sets the counter onto B's start in A's last cycle
+    (0, -5, "armed", 5),          # B starts 5 cycles after A
+    (-1, 50, "armed", 0),         # B has started, and the sync moves the counter under it
+])
+def test_sync_at_the_last_cycle_of_the_running_burst(lanes, before, shift, fate, moved):
+    # B is armed to join A, and the counter takes the sync value in cycle last - before, moved
+    # on by shift.
+    last = A_CYCLE + tail_cycles(lanes)
+    valid = last - before
+    result, grants, reads = armed_case(lanes, A_CYCLE + 20, counter_at(last),
+                                       [(valid - 3, counter_at(valid) + shift)])
+    b = grants[1]
+    assert b.fate == fate
+    if fate == "armed":
+        assert b.start_cycle == last + moved
+        assert reads == [0, 0, 2]
+    else:
+        assert (b.armed_drop, b.drop_lo) == (True, valid)
+        assert reads == [int(fate == "late"), int(fate == "overlap"), 1]
+    assert len(result.bursts[0].lines) == tail_cycles(lanes)
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+@pytest.mark.parametrize("behind", [1, 100])
+def test_sync_leaves_the_armed_grant_behind(lanes, behind):
+    # G is armed 3000 cycles ahead, and G2 (200 cycles after G) and G3 (50,000 before it) wait
+    # behind it. A sync puts the counter past G's start, so G is dropped as late in the first
+    # cycle of the new count, G2 starts on the new count and G3 is late.
+    g_start = counter_at(G_CYCLE) + 3000
+    valid = G_CYCLE + 103
+    result, grants, reads = armed_case(lanes, G_CYCLE, g_start, [(G_CYCLE + 100, g_start + behind)],
+                                       [(G_CYCLE + 50, g_start + 200, 5), (G_CYCLE + 51, g_start - 50000, 5)])
+    g, g2, g3 = grants[1:]
+    assert (g.fate, g.armed_drop, g.drop_lo, g.drop_hi) == ("late", True, valid, valid)
+    assert (g2.fate, g2.start_cycle) == ("armed", valid + 200 - behind)
+    assert g3.fate == "late"
+    assert reads == [2, 0, 2]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_second_sync_does_not_bring_the_dropped_grant_back(lanes):
+    # After the sync one cycle past G's start, a sync back to 100 cycles before it leaves G
+    # dropped. G2 starts 300 cycles after the second sync.
+    g_start = counter_at(G_CYCLE) + 3000
+    result, grants, reads = armed_case(lanes, G_CYCLE, g_start,
+                                       [(G_CYCLE + 100, g_start + 1), (G_CYCLE + 150, g_start - 100)],
+                                       [(G_CYCLE + 50, g_start + 200, 5)])
+    g, g2 = grants[1:]
+    assert g.fate == "late"
+    assert g2.start_cycle == G_CYCLE + 153 + 300
+    assert [burst.grant for burst in result.bursts] == [grants[0], g2]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_sync_onto_the_armed_start(lanes):
+    g_start = counter_at(G_CYCLE) + 3000
+    result, grants, reads = armed_case(lanes, G_CYCLE, g_start, [(G_CYCLE + 100, g_start)])
+    assert (grants[1].fate, grants[1].start_cycle) == ("armed", G_CYCLE + 103)
+    assert reads == [0, 0, 2]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_sync_brings_the_start_before_the_width_is_ready(lanes):
+    # The counter comes one cycle short of B's start 4 cycles after B is presented, so B is due
+    # before its burst length is known, or already late at its judgement. Either way it is
+    # dropped as late, and a later grant is sent.
+    present = A_CYCLE + 1000
+    result, grants, reads = armed_case(lanes, present, 50000, [(present + 1, 50000 - 1)],
+                                       [(present + 100, 50000 + 300, 5)])
+    b, later = grants[1:]
+    assert b.fate == "late" and b.armed_drop is not False
+    assert later.start_cycle == present + 4 + 301
+    assert reads == [1, 0, 2]
+
+
+@pytest.mark.parametrize("lanes", [6, 8])
+def test_sync_in_the_judgement_that_changes_the_fate_is_refused(lanes):
+    # The start lies 10 cycles ahead of the new count, so B is late or not by the cycle of its
+    # evaluation.
+    present = A_CYCLE + 1000
+    with pytest.raises(model.AmbiguousCase, match="depending on its evaluation cycle"):
+        armed_case(lanes, present, 50000, [(present + 1, 50000 - 10)])
+
+
+def test_dropped_grant_leaves_the_commit_to_the_next():
+    # The commit is pending when G is armed, so G claims it. The sync that drops G releases the
+    # claim, G2 takes the commit and pending clears at G2's start.
+    committed = Settings(preamble_words=0, ramp_words=1, tx_gain=90)
+    commit = [Event("CFGW", A_CYCLE + 200, address=model.REG_TX_GAIN, data=90),
+              Event("CFGW", A_CYCLE + 200, address=model.REG_COMMIT, data=1),
+              Event("CFGR", G_CYCLE + 200, address=model.REG_COMMIT),
+              Event("CFGR", G_CYCLE + 800, address=model.REG_COMMIT)]
+    g_start = counter_at(G_CYCLE) + 3000
+    result, grants, reads = armed_case(8, G_CYCLE, g_start, [(G_CYCLE + 100, g_start + 1)],
+                                       [(G_CYCLE + 1, g_start + 400, 5)], commit)
+    a, g, g2 = grants
+    assert a.settings == TAIL
+    assert (g.fate, g.took_commit) == ("late", False)
+    assert (g2.fate, g2.took_commit, g2.settings) == ("armed", True, committed)
+    assert g2.start_cycle == G_CYCLE + 103 + 399
+    assert [access.data for access in result.accesses][-5:-3] == [1, 0]
+
+
+# OWED WORDS
+
+def owed_case(grants, beats, release, lanes=8):
+    """Late grants (cycle, length) after a sync, and beats of their payload from release on."""
+    events = [Event("GRANT", 40, start=0, length=0), Event("BEATS", release, count=beats)]
+    for cycle, length in grants:
+        events.append(Event("GRANT", cycle, start=(cycle - 43 - 500) % model.TIME_MODULUS, length=length))
+    events.append(Event("END", release + beats + 1000))
+    events.sort(key=lambda event: event.cycle)
+    return model.simulate(events, [0] * beats, lanes)
+
+
+def test_grant_ready_falls_at_the_owed_limit():
+    # Twelve grants of 4095 words owe 49,140, so the thirteenth is taken and the fourteenth
+    # waits until 4084 words have been delivered. Word w completes in cycle release + 4 w + 3.
+    release = 2000
+    grants = [(100 + 8 * k, 4095) for k in range(14)]
+    result = owed_case(grants, 4 * 5000, release)
+    taken = [grant.handshake_hi for grant in result.grants[1:]]
+    assert taken[:13] == [cycle for cycle, _ in grants[:13]]
+    assert result.grants[-1].handshake_lo == result.grants[-1].handshake_hi == release + 4 * 4083 + 3 + 2
+    assert all(grant.fate == "late" for grant in result.grants[1:])
+
+
+def test_owed_count_lags_the_handshake_by_two_cycles():
+    # Grants in two cycles in a row both pass, because the count takes a grant two cycles after
+    # its handshake. The next one waits.
+    grants = [(100 + 8 * k, 4095) for k in range(12)] + [(300, 4095), (301, 4095), (302, 4095)]
+    result = owed_case(grants, 4 * 9000, 2000)
+    assert [grant.handshake_hi for grant in result.grants[-3:-1]] == [300, 301]
+    assert result.grants[-1].handshake_hi > 2000
+
+
+def test_sync_at_the_owed_limit_is_refused():
+    events = [Event("GRANT", 40, start=0, length=0), Event("END", 5000)]
+    events += [Event("GRANT", 100 + 8 * k, start=0, length=4095) for k in range(13)]
+    events.append(Event("GRANT", 300, start=0x1000, length=0))
+    events.sort(key=lambda event: event.cycle)
+    with pytest.raises(model.AmbiguousCase, match="grant_ready low for owed words"):
+        model.simulate(events, [], 8)
+
+
+def test_grant_held_for_words_that_never_come_is_refused():
+    with pytest.raises(model.AmbiguousCase, match="owed words that never arrive"):
+        owed_case([(100 + 8 * k, 4095) for k in range(14)], 4 * 1000, 2000)

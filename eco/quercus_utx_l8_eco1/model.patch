@@ -1,7 +1,7 @@
 diff -ru a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -35,6 +35,7 @@
+@@ -37,6 +37,7 @@
          self.syncs = []
          self.grant_plans = []
          self.shadow = dict(model.RESET_SHADOW)
@@ -9,7 +9,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  
      def add(self, event):
          self.events.append(event)
-@@ -80,12 +81,20 @@
+@@ -86,12 +87,20 @@
          windows = self.windows()
          return windows[-1].done_hi + 1 if windows else FIRST_ACCESS
  
@@ -33,7 +33,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          return cycle
  
      def read(self, address, cycle=None, loose=False):
-@@ -150,6 +159,8 @@
+@@ -160,6 +169,8 @@
          end = max(result.last_cycle, last_event) + 64
          self.result = result
          self.end = end
@@ -42,7 +42,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          self.seconds = time.time() - started
          return result
  
-@@ -1004,6 +1015,191 @@
+@@ -1250,6 +1261,191 @@
      return case
  
  
@@ -234,8 +234,8 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  BUILDERS = {
      "workload": build_workload,
      "config": build_config,
-@@ -1016,22 +1212,29 @@
-     "cfg_reset": build_cfg_reset,
+@@ -1264,22 +1460,29 @@
+     "owed_words": build_owed_words,
  }
  
 +# Runs of the functional ECO, generated only by name, so that the default set stays the
@@ -271,7 +271,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
 --- a/model/quercus_utx_model.py
 +++ b/model/quercus_utx_model.py
-@@ -88,6 +88,7 @@
+@@ -91,6 +91,7 @@
      freq_trim: int = 0
      nco_preset: int = 0
      coefficients: tuple = DEFAULT_COEFFICIENTS
@@ -279,7 +279,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
  
  
  ID_VALUE = 0x51555458
-@@ -108,6 +109,7 @@
+@@ -111,6 +112,7 @@
  REG_TX_GAIN = 0x013
  REG_FREQ_TRIM = 0x014
  REG_NCO_PRESET = 0x015
@@ -287,7 +287,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
  REG_COEF0 = 0x020
  PATTERN_X_BASE = 0x100
  PATTERN_Y_BASE = 0x200
-@@ -121,6 +123,12 @@
+@@ -124,6 +126,12 @@
      REG_FREQ_TRIM: ("freq_trim", 24),
      REG_NCO_PRESET: ("nco_preset", 24),
  }
@@ -300,7 +300,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
  COUNTER_REGISTERS = {
      REG_DROP_LATE: "drop_late",
      REG_DROP_OVERLAP: "drop_overlap",
-@@ -132,7 +140,7 @@
+@@ -135,7 +143,7 @@
  
  
  def is_shadow(address):
@@ -309,7 +309,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
  
  
  def is_memory(address):
-@@ -148,8 +156,8 @@
+@@ -151,8 +159,8 @@
  
  
  def register_mask(address):
@@ -320,7 +320,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
      if REG_COEF0 <= address < REG_COEF0 + 16:
          return 0x3FF
      if RAMP_BASE <= address < RAMP_BASE + 64:
-@@ -159,7 +167,7 @@
+@@ -162,7 +170,7 @@
  
  def shadow_from_settings(settings):
      shadow = {}
@@ -329,7 +329,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
          shadow[address] = getattr(settings, name) & ((1 << bits) - 1)
      for tap, value in enumerate(settings.coefficients):
          shadow[REG_COEF0 + tap] = value & 0x3FF
-@@ -167,7 +175,7 @@
+@@ -170,7 +178,7 @@
  
  
  def settings_from_shadow(shadow):
@@ -338,7 +338,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
      values["coefficients"] = tuple(signed(shadow[REG_COEF0 + tap], 10) for tap in range(16))
      return Settings(**values)
  
-@@ -298,11 +306,17 @@
+@@ -301,11 +309,17 @@
              product_i, product_q = rotate(rails[2][sample], rails[3][sample], cosine, sine)
              yi.append(dac_code(product_i))
              yq.append(dac_code(product_q))
@@ -357,7 +357,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
  def dac_hex(rails):
      digits = []
      for rail in rails:
-@@ -823,9 +837,16 @@
+@@ -934,9 +948,16 @@
              return
          if is_shadow(address):
              pending = self.pending.value(lo, hi)
@@ -376,7 +376,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
              if pending:
                  result.err = 1
              elif interrupted and self.shadow[address] != value:
-@@ -1108,7 +1129,8 @@
+@@ -1221,7 +1242,8 @@
              data = "%08x" % (event.data & 0xFFFFFFFF)
          else:
              data = "x" if result.data is None else "%08x" % result.data
@@ -386,7 +386,7 @@ diff -ru a/model/quercus_utx_model.py b/model/quercus_utx_model.py
      if kind in ("CORE_RESET", "CFG_RESET"):
          return "%s %d %d" % (kind, event.cycle, event.picoseconds)
      if kind == "END":
-@@ -1132,7 +1154,8 @@
+@@ -1245,7 +1267,8 @@
              events.append(Event(kind, cycle, word=int(fields[2], 16)))
          elif kind in ("CFGW", "CFGR"):
              data = 0 if fields[3] == "x" else int(fields[3], 16)
@@ -405,10 +405,10 @@ diff -ru a/model/test_model.py b/model/test_model.py
  
  import pytest
  
-@@ -310,3 +311,111 @@
-     counter = last - 40 - 43 - 3000
-     with pytest.raises(model.AmbiguousCase, match="left the sequencer"):
-         overlap_case(lanes, last - 2, A_COUNTER + a_cycles(lanes) // 2, sync=(last - 40, counter))
+@@ -553,3 +554,111 @@
+ def test_grant_held_for_words_that_never_come_is_refused():
+     with pytest.raises(model.AmbiguousCase, match="owed words that never arrive"):
+         owed_case([(100 + 8 * k, 4095) for k in range(14)], 4 * 1000, 2000)
 +
 +
 +# DAC RAIL INVERSION
