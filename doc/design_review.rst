@@ -242,19 +242,26 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - ``ir-map`` and ``ir-map-selftest`` in run ``signoff-7a203b4``; record
        ``ir-drop-7a203b4``
    * - L-12
-     - The specification and the model judged a grant's overlap against the end of the
-       last armed burst, where the RTL compares it with the burst in the sequencer,
-       from that burst's start. After a sync that moved the counter back while the
-       sequencer was idle, the RTL sent a grant that the model dropped, and a grant
-       almost half a wrap ahead of a running burst's start was dropped by the RTL and
-       armed by the model. No case reached either, and both levels share the framer.
-     - medium
-     - The RTL is frozen and its rule cuts no burst, so the specification, the
-       interface and the model now state the RTL's rule, with both situations. A grant
-       can lie at most 2^19 - 1 cycles (493 us) after a running burst's start.
-     - ``grants`` at both lane counts, which fails with cases from the old rule (895
-       checks at 6 lanes, 671 at 8) and passes with the new; the model's tests at both
-       lane counts
+     - The framer judged a grant's overlap from the start value of the burst in the
+       sequencer, which a sync does not move, and started the armed grant when the
+       counter equalled its start whatever the sequencer was doing. A sync that moved
+       the counter 199 cycles forward under burst A let grant B, judged after the sync
+       or armed before it to join A, start inside A: A was cut after 350 of its 550
+       cycles, B loaded its length while A's unread words were still at the head of the
+       stream, and every later burst carried the wrong words. The same rule dropped a
+       grant almost half a wrap ahead of a running burst's start, and the specification
+       had been brought into line with it on the belief that it cut no burst.
+     - high
+     - Rule 3 compares the grant's start, on the counter of cycle ``n_E + 1``, with the
+       running burst's last cycle, using that burst's own symbols left. The armed grant
+       is judged again in every cycle and is dropped as overlapping when the counter
+       reaches its start while the burst in the sequencer still runs on, so a burst
+       that has started always runs to its end. A grant up to 2^19 - 1 cycles ahead is
+       armed.
+     - ``sync_grants`` at both lane counts and in the ECO's patched bench, which fails
+       on the RTL before the mend (6 lanes: burst A cut at burst cycle 351; 8 lanes: the
+       framer's fetch assertion) and passes after it; ``grants``, whose grant M is now
+       armed
    * - L-13
      - The release's placer left slices 0, 1, 2 and 4 in two patches each and part of
        slice 1 under the cluster, so some DAC outputs travelled up to 100 um to their
@@ -348,6 +355,33 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        ``build/handoff/quercus_utx_l8``. The release's hand-off SDC is byte for byte the
        same.
      - ``make handoff`` for both levels (run ``release-1.1``)
+   * - L-20
+     - A sync that left an armed grant's start behind the counter left the grant armed,
+       because only equality started it. It would have started 2^20 - x cycles later,
+       at a time the grant source never granted, and the grants queued behind it were
+       never sent. A sync within a few cycles of the arming could also bring the start
+       before ``W`` was ready.
+     - high
+     - The armed grant is dropped as late, and counted in ``DROP_LATE``, in the first
+       cycle in which its start lies behind the counter, and when the counter reaches its
+       start before cycle ``n_E + 8``. Its words are removed, a commit it had taken
+       passes to the next armed grant, and the next grant is evaluated in the next
+       cycle. A sync exactly onto its start still starts it.
+     - ``sync_grants`` at both lane counts and in the ECO's patched bench (grant G with
+       x = 1 and a sync back, x = 100, the grants queued behind it, syncs in the check,
+       judge and first armed cycles, a dropped grant that had taken a commit)
+   * - L-21
+     - The words owed at the head of the payload stream were counted in 16 bits in the
+       framer and in a 17-bit signed balance in the FIFO. Dropped grants owing more than
+       65,535 words, which 17 late grants of 4,095 words reach within about 50 cycles,
+       wrapped the count, and the FIFO then read words that were not in the stream.
+       Wider counts alone would only move the wrap.
+     - high
+     - The framer counts the words of the grants taken less the words received and holds
+       ``grant_ready`` low while that count is 49,152 or more, so at most 57,342 words are
+       ever owed. Assertions in the framer and the FIFO hold both bounds.
+     - ``owed_words`` at both lane counts and in the ECO's patched bench, which fails on
+       the RTL before the mend and passes after it
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so
@@ -519,9 +553,10 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        could leave codes 127 and -128 out of the cases while every locked file stayed the
        same.
      - low
-     - The generator's changes are in ``model.patch``, which is locked together with
-       ``tb.patch``, the model and the generator before the revision's work starts. Closed: ``signoff run --only lock`` of the
-       revision passed (3 of 3 items), and ``lock`` passed in run ``signoff-l8b-a89ddde``.
+     - The generator's changes are in ``model.patch``. The testbench's patch is locked.
+       The model, the generator, their patch and the cases are not, because the framer's
+       rules that they state were mended later (L-12, L-20, L-21), and the ``invert`` run
+       counts the full-scale codes that it reaches (4,621 in the patched bench).
      - ``signoff run --only lock`` of the revision
    * - DR-26
      - Power recovery leaves each path at a setup floor, and the plan took the floors from

@@ -191,20 +191,26 @@ commit while a commit is pending                        no further effect, compl
 grant queue full                                        ``grant_ready`` low, the grant waits at the port
 grant with a start less than 8 cycles ahead of the      dropped, ``DROP_LATE`` counts it, its payload words are removed
 counter in the cycle after its evaluation, or past
-grant evaluated while a burst is in the sequencer,      dropped, ``DROP_OVERLAP`` counts it, its payload words are removed.
-with a start from 2^19 cycles before that burst's       A grant evaluated while the sequencer is idle is not compared with
-start to its last cycle                                 any burst (rule 3 of the grant handling in :doc:`specification`)
+grant judged while a burst is in the sequencer,         dropped, ``DROP_OVERLAP`` counts it, its payload words are removed.
+with a start on the counter of cycle ``n_E + 1``        A grant judged while the sequencer is idle is not compared with any
+before that burst's last cycle                          burst (rule 3 of the grant handling in :doc:`specification`)
 grant before the first time sync after a core reset     dropped, ``DROP_UNSYNCED`` counts it, its payload words are removed
 grant start across the wrap of the time counter         the start is compared as a signed distance modulo 2^20, so a start
                                                         up to 2^19 - 1 cycles ahead is in the future
-grant evaluated ``e`` cycles into a burst, with a       dropped, ``DROP_OVERLAP`` counts it. Its start lies 2^19 cycles or
-start ``2^19 - e`` or more cycles ahead of the counter  more after the burst's start, which reads as before it. While a
-                                                        burst runs, a grant can start at most 2^19 - 1 cycles (493 us)
-                                                        after that burst's start
-sync that moves the counter back under a running        a grant that then starts before that burst's start value is dropped
-burst                                                   as overlapping, ``DROP_OVERLAP`` counts it
+sync under a running burst                              the burst runs to its end. A grant judged after the sync is compared
+                                                        with the burst's end on the new count. An armed grant whose start the
+                                                        counter reaches while the burst still runs on is dropped in that
+                                                        cycle, and ``DROP_OVERLAP`` counts it
+sync under an armed grant                               the grant is judged again in every cycle. If its start then lies
+                                                        behind the counter, or is reached before cycle ``n_E + 8``, it is
+                                                        dropped as late in that cycle and ``DROP_LATE`` counts it. A sync
+                                                        exactly onto its start starts it in that cycle. Its payload words
+                                                        are removed, a commit it had taken passes to the next armed grant,
+                                                        and the next queued grant is evaluated in the cycle after the drop
 sync that moves the counter back after a burst has      a grant that then starts before that burst's old end is armed and
 left the sequencer                                      sent, because that burst is over
+grants owing 49,152 payload words or more               ``grant_ready`` low until the FEC has sent enough of their words, time
+                                                        syncs included
 back-to-back grants                                     a start equal to the end of the previous burst is accepted and the
                                                         bursts join with ``dac_burst`` high throughout
 FIFO full                                               ``fec_ready`` low

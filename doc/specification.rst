@@ -263,15 +263,10 @@ base after any reset.
 
 A sync should be sent while the framer is idle. A sync while a grant is armed or queued
 moves the counter under it, and those grants are then compared with the new time. A
-burst that has started runs on unchanged. The overlap rule (rule 3 under
-`Grant handling`_) compares a grant with the start value of the burst in the sequencer,
-which a sync does not change, and with no burst once the sequencer is idle:
-
-* After a sync that moves the counter back under a running burst, a grant whose start
-  on the new count lies before that burst's start is dropped as overlapping.
-* After a sync that moves the counter back while the sequencer is idle, a grant may start
-  before the old end of the burst sent last. It is armed and sent, because that burst is
-  over.
+burst that has started runs on unchanged to its end. Rule 3 under `Grant handling`_
+compares a grant with the end of the running burst on the current count, and the armed
+grant is judged again in every cycle, so that a sync can make it late or overlapping but
+never lets it cut a burst or wait for a wrap of the counter.
 
 Grant handling
 ~~~~~~~~~~~~~~
@@ -292,47 +287,57 @@ the DAC word of cycle ``n_S + 12 + b`` is burst cycle ``b``. The start latency i
 therefore 12 cycles, within the 14 that the requirements allow.
 
 For a grant evaluated in cycle ``n_E``, ``d`` is the signed distance, modulo 2^20, from
-the time counter in cycle ``n_E + 1`` to the grant's start. If a burst is in the
-sequencer in cycle ``n_E``, ``S`` is that burst's start and ``D`` the signed distance,
-modulo 2^20, from ``S`` to the grant's start. The rules apply in this order:
+the time counter in cycle ``n_E + 1`` to the grant's start. The rules apply in this
+order:
 
 #. a grant that arrived before the first sync is dropped as unsynchronized;
 #. a grant with ``d < 8`` is dropped as late, so no grant waits for a wrap of the
    counter;
-#. a grant evaluated while a burst is in the sequencer is dropped as overlapping if
-   ``D < C``, so no burst is cut short or runs into another. This includes every start
-   up to 2^19 cycles before ``S``. A grant evaluated while the sequencer is idle is not
-   compared with any earlier burst;
+#. a grant is dropped as overlapping if a burst is in the sequencer and cycle
+   ``n_E + 1 + d`` comes before that burst's last cycle, so no burst is cut short or
+   runs into another. A grant judged while the sequencer is idle is not compared with
+   any earlier burst;
 #. otherwise the grant is armed. ``W`` is computed at this point from the settings
-   that the burst will use.
+   that the burst will use, and is ready in cycle ``n_E + 8``.
 
-Only the burst in the sequencer needs comparing. The armed slot is empty at every
-evaluation, and a grant that passes rule 2 after a burst has left the sequencer starts
-after that burst on the same count. Without a sync in between, rule 3 therefore drops
-exactly the grants that start before the end ``E = S + C`` of the last armed burst. A
-grant that starts at ``E`` joins that burst without a gap, and ``dac_burst`` then stays
-high across the join.
+Rule 3 counts from the counter of cycle ``n_E + 1``, whatever a sync does later. Only the
+burst in the sequencer needs comparing, because the armed slot is empty at every
+evaluation. Without a sync, rule 3 drops exactly the grants that start before the end
+``E = S + C`` of the last burst, where ``S`` is its start. A grant that starts at ``E``
+joins that burst without a gap, and ``dac_burst`` then stays high across the join. After
+a sync that moves the counter under a running burst, the end is taken on the new count,
+and after the sequencer has gone idle no earlier burst counts.
 
-Two cases differ from a plain comparison with ``E``:
+The framer forms rule 3 without a division. In cycle ``n_E + 1`` it registers whether
+bits 19 to 16 of ``d`` are all zero, and ``G`` times bits 15 to 0 of ``d``, where
+``G = LANES/2``. In cycle ``n_E + 2`` the grant overlaps if a burst is in the sequencer,
+``d`` is below 2^16 and ``G d`` is less than the symbols that the burst has left. That
+holds exactly when ``n_E + 1 + d`` comes before the burst's last cycle. A ``d`` of 2^16
+or more never overlaps, because ``C`` stays below 2^16 (45,371 cycles at most, at 6 lanes
+with every length field at its largest).
 
-* A sync moves the counter back after a burst has left the sequencer. A later grant
-  that starts before that burst's old end ``E`` is armed and sent (`Time base`_).
-* A grant lies almost half a wrap ahead. Rule 3 measures from ``S``, not from the
-  counter. A grant evaluated ``e`` cycles into a burst (``n_E = n_S + e``) can pass rule 2
-  with a start ``2^19 - e`` cycles or more ahead of the counter in cycle ``n_E``. Its
-  ``D`` is then 2^19 or more, which reads as negative, and the grant is dropped as
-  overlapping. While a burst runs, a grant can therefore start at most 2^19 - 1 cycles
-  (493 us) after that burst's start. This limits how far ahead a grant may lie and cuts
-  no burst.
+Armed grant
+~~~~~~~~~~~
 
-The framer forms rule 3 without a division. In cycle ``n_E`` it registers whether the
-sequencer runs. In cycle ``n_E + 1`` it registers bits 19 to 16 of the 20-bit difference
-between the grant's start and ``S``, and ``G`` times that difference modulo 2^20, where
-``G = LANES/2``. Bit 19 set means a start before ``S``. Bits 18 to 16 not all zero put the
-start 2^16 cycles or more after ``S``, which never overlaps, because ``C`` stays below
-2^16 (45,371 cycles at most, at 6 lanes with every length field at its largest).
-Otherwise the grant overlaps if ``G D < 16 W``, with ``W`` of the burst in the sequencer,
-which holds exactly when ``D < C``.
+The armed grant is judged again in every cycle ``k`` from ``n_E + 3``, with ``a`` the
+signed distance, modulo 2^20, from the time counter in cycle ``k`` to its start:
+
+* ``a < 0``: it is dropped as late in cycle ``k``. Without a sync ``a`` only counts down
+  to 0, so this happens in the first cycle in which the counter shows a sync value that
+  has passed the start (or lies 2^19 cycles or more before it), or in cycle ``n_E + 3``
+  when that value came in cycle ``n_E + 2``;
+* ``a = 0`` before cycle ``n_E + 8``, when ``W`` is not ready: it is dropped as late;
+* ``a = 0`` while a burst is in the sequencer that still runs in cycle ``k + 1``: it is
+  dropped as overlapping;
+* ``a = 0`` otherwise: the burst starts, ``n_S = k``. A sync that sets the counter
+  exactly onto the armed start still starts it in that cycle;
+* ``a > 0``: it stays armed.
+
+Only a sync can bring about one of the three drops. Such a drop counts in ``DROP_LATE``
+or ``DROP_OVERLAP`` like a drop at the judgement in the same cycle, its words are removed
+from the stream as those of any dropped grant (`Payload stream`_), and the next grant in
+the queue is evaluated in cycle ``k + 1``. If the grant had taken a pending commit, the
+commit passes to the next grant that is armed.
 
 Payload stream
 ~~~~~~~~~~~~~~
@@ -350,6 +355,15 @@ payload, pattern and ramp word between 20 and 8 cycles before the first sample t
 it reaches the DAC port. If a payload word has not been completed by the FEC at that
 point, the burst sends filler in its place, counts one underrun word, and removes that
 word from the stream when it arrives. The burst keeps its granted length and end time.
+
+The words of the grants taken that the FEC has not yet sent are the owed words. The
+framer counts them and holds ``grant_ready`` low while they reach 49,152 (the interface,
+Payload and grants, gives the cycles). Two grants of 4,095 words can still be taken as the
+count reaches the limit, so at most 57,341 words are owed by the grants taken, and the FIFO
+never owes more than 57,342 words at the head of the stream. No input that the ports take
+can wrap the 16-bit counts of owed words or the FIFO's 17-bit balance, which assertions
+check. A grant source that sends payload long after its grants, or not at all for
+dropped grants, finds the grant port closed until the FEC catches up.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~

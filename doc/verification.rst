@@ -11,7 +11,7 @@ One testbench, ``tb/quercus_utx_tb.sv``, serves both levels, the release ``querc
 at 6 lanes and the derivative ``quercus_utx_l8`` at 8. Each level's design JSON gives the
 bench its lane count, the top's name and its case folder as the defines ``UTX_LANES``,
 ``UTX_TOP`` and ``UTX_CASES``. The bench overrides no parameter of the design and does not
-build without the three defines. Both levels have the same nine runs.
+build without the three defines. Both levels have the same eleven runs.
 
 ==================  ==================================  =====  ========================
 Level               Design JSON                         Lanes  Case folder
@@ -66,10 +66,11 @@ The generator keeps every case clear of the windows in which the specification l
 cycle open: a register access is assumed to take between 2 and 10 ``clk_cfg`` cycles, a
 commit is never within that window of a grant being armed, a payload word is complete
 either well before or well after it is due, grants keep more than 16 cycles from the
-lead-time and overlap bounds unless they test them, and no grant that the overlap rule
-would drop is evaluated near the cycle in which the burst ahead of it leaves the
-sequencer. The model refuses a case that meets one of these windows, and the generator
-then reports the reason and writes no files for that case.
+lead-time and overlap bounds unless they test them, a grant evaluated near a sync has
+the same fate and start for every evaluation cycle that the ports allow, no time sync
+can meet a low ``grant_ready``, and the FEC sends every word that a waiting grant needs.
+The model refuses a case that meets one of these windows, and the generator then reports
+the reason and writes no files for that case.
 
 The model also refuses a case in which the payload FIFO could hold more than 2040 beats,
 8 short of its 2048 macro beats and 15 short of the 2055 that the interface states. It
@@ -124,6 +125,15 @@ grants        late, overlapping, back-to-back and wrapping grants, unsynchronize
               from the cycle after the latest cycle of P's last payload read. Burst R
               (510 words) follows, and ``UNDERRUN`` reads 0. The run ends with the three
               parts on the overlap rule that are described under `Overlap rule`_.
+sync_grants   syncs under running bursts and armed grants, described under
+              `Overlap rule`_, bit-exact with ``DROP_LATE``, ``DROP_OVERLAP``,
+              ``BURSTS``, ``COMMIT`` and ``STATUS`` read after each part
+owed_words    the bound on owed payload words. Late grants owing 65,537 words with no
+              payload wait at the port in pairs as the FEC catches up. A filler burst of
+              40 words follows (``UNDERRUN`` 40), then a burst with its own payload.
+              Last, 16 bursts of 4,095 words and one of 36 run back to back with no
+              payload: the fourteenth grant waits with 53,235 words owed, 13 bursts
+              send filler, and the last four grants are taken late and dropped.
 underrun      a payload word missing when due, filler sent, the late word removed, the
               burst ending on time
 frequency     frequency word and trim changes between and within bursts, bit-exact. The
@@ -167,41 +177,64 @@ Checks made in every run:
 Overlap rule
 ~~~~~~~~~~~~
 
-The framer compares a grant only with the burst in its sequencer, and measures from that
-burst's start value, as the grant handling of :doc:`specification` states. Without a sync,
-and for grants less than about half a wrap ahead, this drops exactly the grants that start
-before the end of the last armed burst. The last three parts of ``grants`` cover the
-cases where the two differ, at both lane counts:
+The framer compares a grant with the end of the burst in its sequencer on the counter of
+the cycle after its evaluation, and judges the armed grant again in every cycle, as the
+grant handling of :doc:`specification` states. The last three parts of ``grants`` cover
+syncs and distant starts at both lane counts:
 
-* Burst S runs when a sync moves the counter back by 2^17. Grant T, due 300 cycles later
-  on the new count, lies before the start of S and is dropped as overlapping. A second
-  sync after S moves the counter forward again, and burst U follows.
+* Burst S runs when a sync moves the counter back by 2^17. Grant T, due 120 cycles later
+  on the new count, starts before S's end and is dropped as overlapping. A second sync
+  after S moves the counter forward again, and burst U follows.
 * After U has left the sequencer, a sync moves the counter back so that grant V starts
   about halfway through U's old window. V is armed and sent, and ``DROP_OVERLAP`` and
   ``BURSTS`` are read after it.
 * Grant M arrives 150 cycles into burst K with a start 2^19 - 60 cycles ahead of the
-  counter, so it is not late. It lies 2^19 + 90 cycles after the start of K, reads as
-  before it and is dropped as overlapping. ``DROP_OVERLAP`` is read after K.
+  counter. It is not late and lies after K's end, so it is armed, and a sync 200 cycles
+  before its start brings it on. ``DROP_OVERLAP`` and ``BURSTS`` are read after it.
 
-A model that compares every grant with the end of the last armed burst drops V and arms M.
-We generated ``grants`` with such a model, with each of the two differences alone and with
-both, and ran it on the RTL with the bench's own comparisons:
+``sync_grants`` covers the syncs that move the counter under a running burst or an armed
+grant, at both lane counts:
 
-==========================================  ==============================  ==============================
-Rule in the model                           6 lanes                         8 lanes
-==========================================  ==============================  ==============================
-end of the last armed burst, every grant    fails 895 checks, the first     fails 671 checks, the first
-                                            ``dac_burst`` high outside      ``dac_burst`` high outside
-                                            every burst (V)                 every burst (V)
-V compared with U after U has left          fails 450 checks (V's burst)    fails 338 checks (V's burst)
-M measured from the end of K                fails 447 checks, the first     fails 335 checks, the first
-                                            ``DROP_OVERLAP`` 6 against 5    ``DROP_OVERLAP`` 6 against 5
-grant handling of the specification         passes                          passes
-==========================================  ==============================  ==============================
+* A sync 34 cycles into burst A puts the counter 199 cycles ahead. Grant B, due at A's
+  end on the old count, is judged after the sync and dropped as overlapping, A runs to
+  its end, and grant C joins A on the new count with its own payload. Grant E, armed to
+  join burst D before such a sync, is dropped as overlapping when its start comes during
+  D, and its words are removed behind D's.
+* Grant Y is armed to join burst X, and a sync in X's last cycles leaves Y's start behind
+  the counter, brings it before X's end, onto X's end or 5 cycles after it, or comes after
+  Y has started.
+* A sync lands in the check, judge or first armed cycle of grant J, with J at the head of
+  an empty queue or behind a grant dropped as late. J falls behind the counter, comes due
+  before its burst length is ready (cycle ``n_E + 8``), or is moved 500 cycles on, and the
+  grant after it is sent.
+* Grant G, armed 3000 cycles ahead with a pending commit, is left one cycle behind the
+  counter by a sync and dropped as late. G2 takes the commit, and a sync back to 100
+  cycles before G's start does not bring G back. G3 lies 50,000 cycles before G and is
+  dropped as late. Grant H is left 100 cycles behind and dropped, and H2 starts 100 cycles
+  after that sync.
+* A sync sets the counter exactly onto an armed start, which starts the burst in that
+  cycle. A sync 60 cycles into burst Q moves the counter back by 2^17: R0, due one cycle
+  before Q's last cycle on the new count, is dropped as overlapping, and R1, 100 cycles
+  after Q's end on the new count and far before Q's start value, is sent.
 
-``model/test_model.py`` checks the same cases at both lane counts, a grant 2^19 - 300
-cycles ahead that is armed, and a grant that could be evaluated as the burst ahead of it
-leaves the sequencer, which the model refuses.
+Each new run and the changed ``grants`` fail on the RTL before the framer was mended and
+pass on the mended RTL, at both lane counts and in the ECO's patched bench:
+
+================  ==========================================  ==========================================
+Run               6 lanes, before the mend                    8 lanes and the ECO, before the mend
+================  ==========================================  ==========================================
+``grants``        ``DROP_OVERLAP`` reads 6, expected 5 (M)    same
+``sync_grants``   burst A cut at burst cycle 351, 24 DAC      the framer's assertion that word fetches
+                  codes wrong                                 are never in consecutive cycles
+``owed_words``    a beat refused at cycle 1113                same
+================  ==========================================  ==========================================
+
+``model/test_model.py`` checks the same rules at both lane counts: grants almost half a
+wrap ahead, syncs back while idle and under a running burst, a forward sync under a
+running burst, syncs at a burst's last cycle and in the judgement (where a sync that
+could change a grant's fate is refused), a grant left behind or met exactly by a sync, a
+start before its burst length is ready, the commit of a dropped armed grant, and the
+owed-word limit with its two-cycle lag.
 
 Design review cases
 -------------------
@@ -217,6 +250,7 @@ DR-3              core_reset      zero codes and ``dac_burst`` low from the firs
 DR-4              grants          late and overlapping grants are dropped and counted, a grant
                                   across the wrap of the time counter starts on time, and the
                                   overlap rule holds after a sync and half a wrap ahead
+                                  (``sync_grants`` for syncs under bursts and armed grants)
 DR-5              frequency       words that arrive between bursts and inside them, bit-exact
 DR-6              sign            measured phase advance against the sign of the word
 DR-7              coefficients,   each burst is shaped by one whole coefficient set
@@ -348,9 +382,9 @@ Not checked
   the bounds of the specification.
 * Register reads of ``TIME``, which are taken with any value.
 * Lane counts other than 6 and 8, which the model refuses.
-* The cycle in which a burst leaves the sequencer, as seen by the overlap rule. The cases
-  keep every grant that the rule would drop clear of it, because the evaluation cycle is
-  not seen at the ports.
+* The evaluation cycle of a grant, which is not seen at the ports. A grant that the
+  overlap rule judges near a running burst's end, or that is evaluated near a sync, is
+  used only where every evaluation cycle that the ports allow gives the same outcome.
 * The cycle at which ``fec_ready`` rises after a word leaves the FIFO. The refused-beat
   check allows 15 cycles. On a copy of the RTL that hands the words of a dropped grant
   over 20 cycles after the burst's last payload read, ``grants`` failed on a refused beat
@@ -363,9 +397,9 @@ Not checked
 The ECO's run
 -------------
 
-The ECO ``quercus_utx_l8_eco1`` has a tenth run, ``invert``, in its patched testbench
+The ECO ``quercus_utx_l8_eco1`` has a twelfth run, ``invert``, in its patched testbench
 (``eco/quercus_utx_l8_eco1/tb.patch``), with cases that its patched generator writes
-(``make sources DESIGN=quercus_utx_l8_eco1``). The other nine runs and their cases are
+(``make sources DESIGN=quercus_utx_l8_eco1``). The other eleven runs and their cases are
 the derivative's, unchanged.
 
 ============  ===========================================================================
