@@ -91,8 +91,8 @@ allows ``fec_ready`` that many cycles to follow a word that has left.
 Runs
 ----
 
-Every run is one ``+test=NAME`` of the same testbench. All nine together simulate in 1.8 s
-at 6 lanes and 2.1 s at 8 on the RTL (``rtl_simulation_s`` of the sign-off runs below),
+Every run is one ``+test=NAME`` of the same testbench. All eleven together simulate in
+3.7 s at 6 lanes and 3.8 s at 8 on the RTL (``rtl_simulation_s`` of the test runs below),
 well inside the 40 s that each design JSON allows.
 
 ============  ===========================================================================
@@ -282,22 +282,23 @@ testbench.
 Mutants and coverage
 --------------------
 
-The figures below come from ``make -j2 test-quercus_utx test-quercus_utx_l8``, which runs
+The figures below come from ``make -j3 test`` at commit 988646b, which runs
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,mutants,coverage`` for each level
 on its RTL, with the default mutant draw. Every check of both runs passed.
 
 ===========================  ====================  ====================  ==========
 Check                        ``quercus_utx``       ``quercus_utx_l8``    Bar
 ===========================  ====================  ====================  ==========
-mutants, all modules         28 of 30 caught       29 of 30 caught       26 of 30
+mutants, all modules         28 of 30 caught       30 of 30 caught       26 of 30
 mutants, control logic       20 of 20 caught       20 of 20 caught       14 of 20
-line coverage                755 of 755 lines      755 of 755 lines      90%
-branch coverage              292 of 292 branches   292 of 292 branches   90%
+line coverage                768 of 768 lines      768 of 768 lines      90%
+branch coverage              296 of 296 branches   296 of 296 branches   90%
 ===========================  ====================  ====================  ==========
 
 At 6 lanes one further mutant of the draw was proved equivalent and replaced. At 8 lanes
-two were proved equivalent in each part of the draw, and two more, which change only a
-macro's idle pins or a scan enable, were set aside by the check's own rule and redrawn.
+two were proved equivalent in the draw of all modules and one in that of the control
+logic, and two more, which change only a macro's idle pins or a scan enable, were set
+aside by the check's own rule and redrawn.
 The survivors of these and earlier draws each got a test where one could catch them:
 
 * a grant length bit 9 stuck at 0, caught by the 3585-word late grant in ``grants``;
@@ -329,8 +330,8 @@ the committed case before them passed it.
 Survivors
 ~~~~~~~~~
 
-Two mutants survive at 6 lanes and one at 8, and we found no test that can catch any of
-them.
+Two mutants survive in the 6-lane draw, and a third survived in the 8-lane draw of the
+RTL before the framer's mend. We found no test that can catch any of them.
 
 The first turns the constant 1 in ``balance_base > 17'sd1`` into 3 (``utx_payload_fifo``, the ``word_avail`` of a pop
 without a write). After a pop that leaves one or two words, ``word_avail`` then reads 0 for
@@ -347,7 +348,7 @@ The two differ only for a rounded value of exactly 127, where the saturating bra
 same for every input. The mutant check did not prove it equivalent, so it counts as a
 survivor.
 
-The third, in the 8-lane draw, removes the reset from the enable of the NCO's clock gate
+The third removes the reset from the enable of the NCO's clock gate
 (``utx_nco``, ``!rst_n`` stuck at 0 in ``run | phase_run | !rst_n``). The gate then stays
 closed through a core reset outside a burst. No flop behind that gate has a reset: the
 accumulator takes the preset at every burst start, and the phase registers are loaded
@@ -364,16 +365,18 @@ release by default and the derivative with ``DESIGN=quercus_utx_l8``, in
 ``build/assert_sim/LEVEL``. It uses Verilator ``--assert --binary --timing`` with the RTL
 and bench files, defines and timescale (1ps/100fs) of the level's design JSON, the macro
 models of its sign-off configuration and the kit's Verilog model of its sequential cells
-(for the clock gate), and runs the nine runs from the project root with the plusargs of
+(for the clock gate), and runs the eleven runs from the project root with the plusargs of
 the design JSON and ``+period_ns=0.941`` last. A run passes on its ``BENCH PASS`` line
 with exit status 0 and no ``%Error`` or ``%Warning`` line, and a fired assertion stops its
 run with an error.
 
 ``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/LEVEL/selftest``,
 changes the FIFO so that owed words are never taken from its stored count, and succeeds
-only if ``assert-sim`` then fails with the FIFO's assertion on a pop. At both levels it did
-so in ``grants``, ``underrun`` and ``core_reset``. On the RTL every run passed at both
-levels, in about 2.2 s for all nine at 6 lanes and 2.3 s at 8.
+only if ``assert-sim`` then fails with the FIFO's assertion on a pop. At 6 lanes it did so
+in ``grants``, ``underrun``, ``core_reset`` and ``sync_grants``. On the RTL at
+commit 988646b every run passed at both levels, in 6.1 s for all eleven at 6 lanes and
+7.2 s at 8, 4.7 s of the former in ``owed_words``, whose assertions hold the owed-word
+bounds of the framer and the FIFO.
 
 Not checked
 -----------
