@@ -296,13 +296,23 @@ proc branch_root {net} {
     }
 }
 
+# The delay buffer is made in the database, since insert_buffer stopped with EST-0104
+# (inconsistent parasitics state) after the head delay buffer had been bypassed. The next
+# legalization places it.
 proc retard {pin cell serial} {
     set inst [$pin getInst]
     set name "[$inst getName].port_delay$serial"
-    insert_buffer -buffer_cell $cell -net [[$pin getNet] getName] \
-        -load_pins [list [get_pins [$inst getName]/CLK]] \
-        -location [lmap v [center_of [$inst getBBox]] {ord::dbu_to_microns $v}] \
-        -buffer_name $name -net_name "$name.clk"
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block "$name.clk"]
+    $output setSigType CLOCK
+    set input [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
 }
 
 # The nearest leaf net of the register's branch whose registers arrive within half the window
