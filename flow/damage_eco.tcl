@@ -4,11 +4,12 @@ source flow/$::env(DESIGN)/eco.tcl
 # Damage for the ECO check's self-test: the moves that the stage made when it compared the fanout
 # with each leaf as it stood before any move and never estimated the slew. At a reach of 17 um on
 # the release's routed database this moves twelve registers onto one leaf, which grows from 6 to
-# 18 registers. The leaf that took the most is then filled up to twelve moved registers from its own
-# branch, nearest first, so that every level gets a crowded leaf. The pins are connected again
-# without routing, which the check does not read.
+# 18 registers. The leaf that took the most is then filled up to twenty moved registers from its
+# own branch, nearest first, so that every level gets a crowded leaf: with twelve, the release's
+# layout of commit 988646b read 28.5 ps on the crowded leaf and passed. The pins are connected
+# again without routing, which the check does not read.
 set reach [expr {[info exists ::env(DAMAGE_REACH)] ? $::env(DAMAGE_REACH) : 17}]
-set crowd 12
+set crowd 20
 read_db [expr {[info exists ::env(DAMAGE_SOURCE_DB)] ? $::env(DAMAGE_SOURCE_DB) : "$out/5_route.odb"}]
 set block [ord::get_db_block]
 

@@ -266,8 +266,43 @@ if {[llength $changes]} {
     check_placement -verbose
     global_connect
 
+    # DETAILED ROUTE
+    # A pin without access point (DRT-1231) on an untouched net frees that net, and the route
+    # starts again.
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        set transcript $out/reports/5_eco.route_$attempt.log
+        set command [list detailed_route -output_drc $out/reports/5_eco.drc.rpt -droute_end_iter $route_iterations \
+            -verbose 1]
+        if {![catch {tee -file $transcript $command} message]} {
+            break
+        }
+        set file [open $transcript]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+        close $file
+        if {![llength $pins] || $attempt >= $eco_route_attempts} {
+            error "detailed route failed: $message"
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            if {![regexp {^(.*)/([^/]+)$} $pin -> name terminal]
+                    || [set owner [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]] eq "NULL"} {
+                error "no pin $pin to free"
+            }
+            set net [[$owner findITerm $terminal] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+        }
+        global_route -end_incremental
+    }
     if {![design_is_routed]} {
         error "nets are left unrouted"
     }

@@ -18,3 +18,4 @@ set eco_leaf_fanout 32                      ;# sinks on a leaf net that takes a 
 set eco_leaf_slew 30                        ;# ps
 set eco_hold_cell BUFx2_ASAP7_75t_R         ;# delay buffer at the end of a path from a moved register
 set eco_hold_rounds 4
+set eco_route_attempts 4                    ;# detailed routes, each after freeing pins without access
