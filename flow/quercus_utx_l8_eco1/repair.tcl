@@ -117,7 +117,21 @@ set restricted [restricted_cells]
 set_dont_use $dont_use
 set_dont_use $restricted
 set before [instance_set]
+
+# The new cells stand in fill sites that fit them exactly, so repair_design may buffer their
+# nets but not size them up: an INVx1 of the decode, sized to INVx2, overlapped a hold buffer
+# of the derivative's layout of commit 988646b (DPL-0033).
+set held_new {}
+foreach inst [new_cells] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_new $inst
+    }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach inst $held_new {
+    $inst setDoNotTouch 0
+}
 lassign [place_added $before buffer] design_buffers removed_now
 lappend removed {*}$removed_now
 estimate_parasitics -placement
