@@ -118,19 +118,48 @@ set_dont_use $dont_use
 set_dont_use $restricted
 set before [instance_set]
 
-# The new cells stand in fill sites that fit them exactly, so repair_design may buffer their
-# nets but not size them up: an INVx1 of the decode, sized to INVx2, overlapped a hold buffer
-# of the derivative's layout of commit 988646b (DPL-0033).
-set held_new {}
+set masters [dict create]
 foreach inst [new_cells] {
-    if {![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_new $inst
-    }
+    dict set masters $inst [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-foreach inst $held_new {
-    $inst setDoNotTouch 0
+
+# The new cells stand in fill sites cut to their width. One that repair_design made wider goes
+# to the nearest fill that takes its new width, and fill cells close its old site: an INVx1 of
+# the decode, sized to INVx2 in place, overlapped a hold buffer of the derivative's layout of
+# commit 988646b (DPL-0033).
+proc fill_interval {index s0 s1} {
+    global rows fills blocked eco_fill_cells eco_prefix fill_serial
+    lassign [lindex $rows $index] low high origin segments orient site
+    set block [ord::get_db_block]
+    while {$s0 < $s1} {
+        foreach cell $eco_fill_cells {
+            set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_R]
+            if {[$master getWidth] <= $s1 - $s0} {
+                break
+            }
+        }
+        set fill [odb::dbInst_create $block $master "${eco_prefix}fill_[incr fill_serial]"]
+        $fill setOrient $orient
+        $fill setLocation $s0 $low
+        $fill setPlacementStatus PLACED
+        lappend fills($index) [list $s0 [expr {$s0 + [$master getWidth]}] $fill]
+        incr s0 [$master getWidth]
+    }
+    set fills($index) [lsort -integer -index 0 $fills($index)]
+}
+
+set refitted {}
+dict for {inst site} $masters {
+    lassign $site width x y
+    if {[[$inst getMaster] getWidth] == $width} {
+        continue
+    }
+    set index $row_of($y)
+    set blocked($index) [lsearch -all -inline -not -index 2 -exact $blocked($index) $inst]
+    lappend removed {*}[place_in_fill $inst [list [expr {$x + $width / 2}] $y]]
+    fill_interval $index $x [expr {$x + $width}]
+    lappend refitted [$inst getName]
 }
 lassign [place_added $before buffer] design_buffers removed_now
 lappend removed {*}$removed_now
@@ -223,6 +252,7 @@ puts $report "slice_buffers [llength $slice_buffers]"
 puts $report "design_buffers [llength $design_buffers]"
 puts $report "hold_buffers [llength $hold_buffers]"
 puts $report "fill_removed [llength $removed]"
+puts $report "cells_refitted [llength $refitted] [join $refitted]"
 puts $report ""
 puts $report [join $hold_buffers \n]
 close $report
