@@ -3,10 +3,12 @@ Quercus-UTX integration notes
 
 ``quercus_utx`` is the upstream burst transmitter of the ONU, a flat ASAP7 block with a
 1.0625 GHz core clock, a 125 MHz configuration clock, five fakeram SRAM macros and 6 lanes
-per polarization (3.1875 GBd). The chip takes it from release 1.0 (commit 7a203b4),
-whose views ``make handoff`` builds from the signed-off database; release 1.1 holds the
-same design. Every figure below names the run that gave it. The 8-lane derivative
-``quercus_utx_l8`` of release 1.1 has a section of its own at the end.
+per polarization (3.1875 GBd). Releases 1.0 (commit 7a203b4) and 1.1 hold the block as it
+was first signed off. Release 1.3 holds it laid out again with the mended framer and
+payload FIFO (commit 6e36e55) in run ``signoff-988646b``, and the chip takes it from there.
+``make handoff`` builds the views from the signed-off database. Every figure below names
+the run that gave it. The 8-lane derivative ``quercus_utx_l8``, released with it in 1.3,
+has a section of its own at the end.
 
 Outline and placement
 ---------------------
@@ -32,7 +34,7 @@ The block has 388 signal pins. The pin table ``quercus_utx_pins.csv`` gives each
 edge, layer, centre and size, as ``make pin-table`` writes them from the final database,
 and is the reference. It is committed as ``handoff/quercus_utx_pins.csv``, and the
 sign-off run compares that copy with the one built from the routed block (run
-``signoff-7a203b4``). The order on each edge is the flow's committed pin order, which the
+``signoff-988646b``). The order on each edge is the flow's committed pin order, which the
 table script and check-final both hold the layout to. It is summarized here.
 
 =====  =====  ======  ============================  =================================================
@@ -73,33 +75,33 @@ are no generated clocks. In shift mode both clocks run at 10 ns. Setup uncertain
 28 ps and hold uncertainty 8 ps in every mode.
 
 The table gives the insertion delay and skew that ``make clock-figures`` measured on the
-final database with its SPEF, one corner a session (run ``signoff-7a203b4``). Each
+final database with its SPEF, one corner a session (run ``signoff-988646b``). Each
 figure is the arrival of the rising edge at the sinks, in ps from the clock port, without
 OCV derates and with no driving cell on the clock port, as in the block's timing views,
-whose ``max_clock_tree_path`` at TT is the 230.4 ps below. Skew is the latest arrival
+whose ``max_clock_tree_path`` at TT is the 246.6 ps below. Skew is the latest arrival
 less the earliest. The five SRAM clock pins are given apart, and their figures are
 estimates.
 
 ============  ======  =========  =====  ========  =========  ========  =========
 Clock         Corner  Sinks      Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  =========  =====  ========  =========  ========  =========
-``clk_core``  SS      registers  5,818  255.0     278.2      309.9     54.9
-``clk_core``  SS      macros     5      279.5     284.2      292.8     13.3
-``clk_core``  TT      registers  5,818  189.8     208.8      230.4     40.7
-``clk_core``  TT      macros     5      210.5     216.0      226.1     15.5
-``clk_core``  FF      registers  5,818  152.2     168.9      185.2     33.0
-``clk_core``  FF      macros     5      171.3     177.4      188.3     17.0
-``clk_cfg``   SS      registers  94     64.8      68.1       70.3      5.5
-``clk_cfg``   TT      registers  94     48.8      52.4       54.5      5.7
-``clk_cfg``   FF      registers  94     39.8      43.7       45.8      6.1
+``clk_core``  SS      registers  5,818  257.5     284.9      319.8     62.3
+``clk_core``  SS      macros     5      290.8     298.4      313.1     22.4
+``clk_core``  TT      registers  5,818  192.0     214.0      246.6     54.6
+``clk_core``  TT      macros     5      220.2     228.1      244.0     23.8
+``clk_core``  FF      registers  5,818  154.9     173.7      204.5     49.6
+``clk_core``  FF      macros     5      180.0     188.3      205.0     25.1
+``clk_cfg``   SS      registers  94     65.1      69.9       75.9      10.8
+``clk_cfg``   TT      registers  94     49.1      54.0       59.5      10.4
+``clk_cfg``   FF      registers  94     40.1      45.3       50.4      10.3
 ============  ======  =========  =====  ========  =========  ========  =========
 
 The port budgets count from the mean clock arrival at the block's port registers, not
 from the clock pin. The FEC and DAC neighbours must therefore balance their own
 interface registers to that mean arrival at every corner, because any difference between
-the two trees comes out of the budget. The tree holds the 345 port registers of
-``clk_core`` within 20.0 ps of the mean at SS, 16.5 ps at TT and 14.6 ps at FF, against
-a limit of 47.05 ps (run ``signoff-7a203b4``).
+the two trees comes out of the budget. The tree holds the 346 port registers of
+``clk_core`` within 20.8 ps of the mean at SS, 18.2 ps at TT and 18.7 ps at FF, against
+a limit of 47.05 ps (run ``signoff-988646b``).
 
 Port budgets
 ------------
@@ -165,7 +167,7 @@ Test mode and scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
 location after placement. Chains 0 to 14 hold the core domain and chain 15 the
 configuration domain. The chain lengths are those of the placement report, and the
-final netlist has the same (run ``signoff-7a203b4``).
+final netlist has the same (run ``signoff-988646b``).
 
 ==============================  ========  =====  ===========================
 Chains                          Clock     Flops  ``scan_out`` against input
@@ -185,7 +187,7 @@ For shift, ``test_mode`` and ``scan_en`` are both 1. ``test_mode`` bypasses the 
 synchronizers, and ``scan_en`` drives the scan enable of every flop and the test enable
 of every clock gate, so the gates stay open while the chains shift. In function both are
 0. The constraints hold two modes only, ``func`` and ``shift``. The scan shift
-simulation passed through all 16 chains of the final netlist (run ``signoff-7a203b4``).
+simulation passed through all 16 chains of the final netlist (run ``signoff-988646b``).
 
 Power grid
 ----------
@@ -213,22 +215,26 @@ Power and static drop
 =====================================  ===========================  ===================
 Figure                                 Value                        Run
 =====================================  ===========================  ===================
-power at TT, ``workload`` run          46.0 mW                      ``signoff-7a203b4``
-macros within it, estimate             24.96 mW                     ``signoff-7a203b4``
-leakage within it                      0.66 mW                      ``signoff-7a203b4``
-SLVT share                             94 of 120,632 instances,     ``signoff-7a203b4``
-                                       0.08% (limit 25%)
-static drop, VDD                       9.83 mV, 1.41%, at           ``signoff-7a203b4``
+power at TT, ``workload`` run          45.95 mW                     ``signoff-988646b``
+macros within it, estimate             24.96 mW                     ``signoff-988646b``
+leakage within it                      0.66 mW                      ``signoff-988646b``
+SLVT share                             88 of 120,810 instances,     ``signoff-988646b``
+                                       0.07% (limit 25%)
+static drop, VDD                       9.84 mV, 1.41%, at           ``signoff-988646b``
                                        ``u_ramp``
-static drop, VSS                       8.56 mV, 1.22%, at           ``signoff-7a203b4``
-                                       ``u_pattern_y``
-worst drop at a standard cell          7.2 mV, 1.02%, either rail   ``signoff-7a203b4``
+static drop, VSS                       10.60 mV, 1.51%, at the      ``signoff-988646b``
+                                       clock buffers of
+                                       ``u_pattern_x`` and
+                                       ``u_fifo0`` in the spine,
+                                       (95.31, 62.10) um
+worst drop at a standard cell          VSS as above, VDD 6.91 mV,   ``signoff-988646b``
+                                       0.99%
 =====================================  ===========================  ===================
 
 The limit is 3% of the 0.7 V supply on each rail, 21 mV. The chip grid's own drop down
 to the M9 pins adds to the block's drop, so the limit is shared between the two levels.
-The block uses 1.41% on VDD and 1.22% on VSS (run ``signoff-7a203b4``), which leaves
-the chip 1.59% (11.2 mV) on VDD and 1.78% (12.4 mV) on VSS at the block's worst points.
+The block uses 1.41% on VDD and 1.51% on VSS (run ``signoff-988646b``), which leaves
+the chip 1.59% (11.2 mV) on VDD and 1.49% (10.4 mV) on VSS at the block's worst points.
 
 The power counts each macro at its Liberty power plus the 2 mW that the sign-off limits
 add, 4.99 mW in all, and the drop analysis draws the same power. Both figures rest on
@@ -266,11 +272,11 @@ DRC and LVS inside the macros               The macros have no layout. Both chec
 LVS device extraction                       The kit has no LVS deck. The GDS's metal and
                                             vias were traced to the cells' pins.
 DRC deck outside the sampled windows        The sign-off deck ran on 38 of the die's 189
-                                            windows (run ``signoff-7a203b4``). The
+                                            windows (run ``signoff-988646b``). The
                                             router's rule check covered the whole die.
-DRC rules that stock blocks break           19,793 markers in 17 such rules were not
+DRC rules that stock blocks break           19,134 markers in 16 such rules were not
                                             judged, as the sign-off allows for ASAP7 (run
-                                            ``signoff-7a203b4``).
+                                            ``signoff-988646b``).
 SRAM timing at SS and FF                    The macros have a typical view alone.
 equivalence in test mode                    Compared with ``scan_en`` and ``test_mode`` at 0
                                             alone. The scan shift simulation covers the
@@ -304,10 +310,11 @@ gave.
 ``quercus_utx_l8`` is the same RTL at 8 lanes per polarization (4.25 GBd) under a top of
 its own. The chip takes it from release 1.1 (the README, section Release 1.1), whose
 views ``make handoff DESIGN=quercus_utx_l8`` builds into ``build/handoff/quercus_utx_l8``
-from the signed-off database. Everything in the sections above holds for it too (clocks and modes, port
-budgets, resets, test mode, the grid's layers, pitch and widths, the SRAM macros and the
-checks that were not run), except what this section gives. Every figure names the run
-that gave it.
+from the signed-off database. Like the release, it has since been laid out again with the
+mended RTL in run ``signoff-988646b``. Everything in the sections above holds for it too
+(clocks and modes, port budgets, resets, test mode, the grid's layers, pitch and widths,
+the SRAM macros and the checks that were not run), except what this section gives. Every
+figure names the run that gave it.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -317,7 +324,7 @@ The die is 286.20 by 71.55 um (20,477.61 um2) with the same 1.08 um core margin,
 signal pins: the DAC port is 256 bits wide (``dac_xi[63:0]``, ``dac_xq``, ``dac_yi`` and
 ``dac_yq``), and every other port is the release's. The pin table
 ``quercus_utx_l8_pins.csv`` is committed as ``handoff/quercus_utx_l8_pins.csv`` and held
-to the one built from the routed block by the sign-off run (run ``signoff-l8-ff9f415``).
+to the one built from the routed block by the sign-off run (run ``signoff-988646b``).
 
 =====  =====  ======  ============================  =================================================
 Edge   Layer  Pins    Span (um)                     Order
@@ -356,8 +363,8 @@ so that an M9 strap of each supply crosses it. Every flat name carries the ``u_u
 prefix of the derivative's top. Their views are the kit's, with the estimates that the
 release's section SRAM macros lists: one typical Liberty view, no layout, 10% derate in
 place of slow and fast views, and 4.99 mW a macro in power and drop. The SRAM paths'
-figures below are estimates for that reason (hold at FF +10.1 ps on
-``u_utx.acc_wdata[3]`` into ``u_pattern_x``, run ``signoff-l8-ff9f415``).
+figures below are estimates for that reason (hold at FF +12.9 ps on
+``u_utx.u_payload_fifo.hold_word[19]`` into ``u_fifo0``, run ``signoff-988646b``).
 
 Power grid
 ~~~~~~~~~~
@@ -370,38 +377,38 @@ Clocks
 ~~~~~~
 
 Insertion delay and skew from ``make clock-figures`` on the final database with its SPEF,
-one corner a session, as for the release (run ``signoff-l8-ff9f415``). The derivative's
-registers' mean arrival at SS is 9.5 ps later than the release's (287.7 against
-278.2 ps), and their skew 6.8 ps wider (61.7 against 54.9 ps), with 7,157 core registers
+one corner a session, as for the release (run ``signoff-988646b``). The derivative's
+registers' mean arrival at SS is 0.4 ps earlier than the release's (284.5 against
+284.9 ps), and their skew 2.6 ps wider (64.9 against 62.3 ps), with 7,174 core registers
 on the wider die.
 
 ============  ======  =========  =====  ========  =========  ========  =========
 Clock         Corner  Sinks      Count  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
 ============  ======  =========  =====  ========  =========  ========  =========
-``clk_core``  SS      registers  7,157  274.3     287.7      336.0     61.7
-``clk_core``  SS      macros     5      296.0     315.0      327.9     32.0
-``clk_core``  TT      registers  7,157  203.7     215.8      249.1     45.5
-``clk_core``  TT      macros     5      223.3     242.8      255.9     32.6
-``clk_core``  FF      registers  7,157  162.9     174.6      203.8     41.0
-``clk_core``  FF      macros     5      182.4     202.0      215.3     32.9
-``clk_cfg``   SS      registers  94     58.8      59.9       61.1      2.2
-``clk_cfg``   TT      registers  94     44.3      45.3       46.4      2.1
-``clk_cfg``   FF      registers  94     35.9      37.0       38.0      2.1
+``clk_core``  SS      registers  7,174  267.0     284.5      331.8     64.9
+``clk_core``  SS      macros     5      291.9     311.3      327.6     35.6
+``clk_core``  TT      registers  7,174  201.2     213.6      248.0     46.7
+``clk_core``  TT      macros     5      220.9     239.0      253.2     32.4
+``clk_core``  FF      registers  7,174  163.1     173.0      199.9     36.9
+``clk_core``  FF      macros     5      180.7     198.5      211.2     30.5
+``clk_cfg``   SS      registers  94     58.9      60.3       61.7      2.8
+``clk_cfg``   TT      registers  94     44.3      45.7       47.0      2.7
+``clk_cfg``   FF      registers  94     35.8      37.3       38.6      2.8
 ============  ======  =========  =====  ========  =========  ========  =========
 
 The port budgets count from the mean arrival at the port registers, as for the release.
-The sign-off holds the 414 port registers of ``clk_core`` within 31.1 ps of that mean at
-SS (limit 47.05 ps), and the clock-pin slew at TT is 32.2 ps (limit 60 ps), run
-``signoff-l8-ff9f415``. The FEC and DAC neighbours balance their interface registers to
+The sign-off holds the 412 port registers of ``clk_core`` within 27.9 ps of that mean at
+SS (limit 47.05 ps), and the clock-pin slew at TT is 29.4 ps (limit 60 ps), run
+``signoff-988646b``. The FEC and DAC neighbours balance their interface registers to
 that mean at every corner.
 
 Scan
 ~~~~
 
-The same 16 chains: chains 0 to 14 hold 477 flops each on ``clk_core``, and each
-returns its input inverted; chain 15 holds the 92 flops of ``clk_cfg``, not inverted.
-The scan shift simulation passed through all 16 chains of the final netlist, 7,247 flops
-(run ``signoff-l8-ff9f415``).
+The same 16 chains. Chains 7 and 14 hold 479 flops each on ``clk_core`` and return their
+input inverted, and the other 13 core chains hold 478 flops each and return it as shifted
+in. Chain 15 holds the 92 flops of ``clk_cfg``, not inverted. The scan shift simulation
+passed through all 16 chains of the final netlist, 7,264 flops (run ``signoff-988646b``).
 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
@@ -409,29 +416,33 @@ Power and static drop
 =====================================  ===========================  =======================
 Figure                                 Value                        Run
 =====================================  ===========================  =======================
-power at TT, ``workload`` run          49.19 mW                     ``signoff-l8-ff9f415``
-macros within it, estimate             24.96 mW                     ``signoff-l8-ff9f415``
-leakage within it                      0.66 mW                      ``signoff-l8-ff9f415``
-SLVT share                             191 of 143,225 instances,    ``signoff-l8-ff9f415``
-                                       0.13% (limit 25%)
-static drop, VDD                       10.2 mV, 1.45%, in the       ``signoff-l8-ff9f415``
-                                       spine at (107.6, 69.9) um
-static drop, VSS                       10.5 mV, 1.51%, under the    ``signoff-l8-ff9f415``
-                                       macro channel at (135.3,
+power at TT, ``workload`` run          49.18 mW                     ``signoff-988646b``
+macros within it, estimate             24.96 mW                     ``signoff-988646b``
+leakage within it                      0.66 mW                      ``signoff-988646b``
+SLVT share                             110 of 143,487 instances,    ``signoff-988646b``
+                                       0.08% (limit 25%)
+static drop, VDD                       9.97 mV, 1.42%, at the       ``signoff-988646b``
+                                       clock buffer of ``u_fifo0``
+                                       in the spine at (107.7,
+                                       69.9) um
+static drop, VSS                       11.39 mV, 1.63%, at a clock  ``signoff-988646b``
+                                       delay buffer just below
+                                       ``u_fifo0`` at (120.9,
                                        26.5) um
 =====================================  ===========================  =======================
 
-The derivative uses 1.45% of the 3% on VDD and 1.51% on VSS, which leaves the chip
-1.55% (10.9 mV) and 1.49% (10.4 mV) at the block's worst points. The map of the drop
-with the units marked is ``runs/ir-drop-l8-ff9f415.png``. Each macro counts 4.99 mW in
-power and in the drop analysis, as in the release, so the macro figures are estimates.
+The derivative uses 1.42% of the 3% on VDD and 1.63% on VSS, which leaves the chip
+1.58% (11.0 mV) and 1.37% (9.6 mV) at the block's worst points. Each macro counts
+4.99 mW in power and in the drop analysis, as in the release, so the macro figures are
+estimates.
 
 Checks that were not run
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 As for the release, with two figures of the derivative's own: the sign-off deck ran on
-47 of its 232 windows in run ``signoff-l8-ff9f415`` (further draws in run
-``drc-draws``), and 24,900 markers in 18 rules that stock blocks break were not judged.
+47 of its 232 windows in run ``signoff-988646b``, and 24,179 markers in 16 rules that
+stock blocks break were not judged. The further draws of run ``drc-draws`` were made on
+the GDS of run ``signoff-l8-ff9f415``, not on this one.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -453,6 +464,15 @@ pair turns back into the intended level (specification, section DAC rail inversi
 ``build/handoff/quercus_utx_l8_eco1``. Everything in the derivative's section holds for the
 ECO except what this section gives.
 
+The ECO was made again on the derivative's database of run ``signoff-988646b``, and that
+run's sign-off ended ``SIGNOFF OPEN``, so the ECO is not signed off. One check is held
+open: ``rtl`` read 1,372 of 7,448 registers and 48 of 273 macro inputs as differing from
+the patched RTL, with 384 RTL registers and 108 netlist registers left without a partner.
+The check pairs registers by name, and the ECO's netlist keeps the derivative's synthesis,
+whose register names differ from those of the patched RTL. ``equiv`` proved the final
+netlist equal to the synthesis of the patched RTL (7,285 of 7,285 registers, 273 of 273
+macro inputs). The other 30 checks passed.
+
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -462,26 +482,28 @@ What changes for the chip
   after the commit. A core reset clears it. 0x016 and 0x01F stay unmapped.
 - The outline, the pins, their order and layers and the power grid do not change. The
   ECO's pin table is held to the derivative's committed ``handoff/quercus_utx_l8_pins.csv``,
-  and the ``[frozen]`` check of its sign-off run found no change in ports, pins, pin
-  order, outline, the place of any start cell, the clock tree (less the 17 new flops on
-  its leaves) or the M8 and M9 layers.
+  and the ``[frozen]`` check of run ``signoff-988646b`` found no change in ports, pins,
+  pin order, outline, the place of any start cell, the clock tree (less the 17 new flops
+  on its leaves) or the M8 and M9 layers.
 - The timing views are written again from the ECO's database. The DAC outputs stay
   registered, so their arcs keep the derivative's form. The latencies stay at 12 and 13
   cycles.
-- The scan chains keep their ports. Chains 6 and 7 are longer by 11 and 6 flops (488 and
-  483 flops), and chain 15 is unchanged.
+- The scan chains keep their ports. Chains 6 and 7 are longer by 3 and 14 flops (481 and
+  493 flops), so chain 6 now returns its input inverted, and chain 15 is unchanged.
 
 New cells
 ~~~~~~~~~
 
-The ECO adds 403 cells and removes, moves or resizes none. The 256 XNOR gates stand
-beside their DAC registers at the south edge of each slice's column, under the slice's
-DAC pins. The 17 new flops and the decode, enable and read logic sit in the spine at
-x = 101 to 111 um, y = 5 to 34 um, next to the register block and the framer. Each rail's
-mask runs along the south part of the core through 38 trunk buffers to one BUFx4 for
-each slice and rail (32). Seven hold buffers stand on scan links next to the new flops.
-The new cells took the sites of fill cells only, and new fill cells fill the slivers
-that they left.
+The ECO adds 410 cells and removes, moves or resizes none of the derivative's. The 256
+XNOR gates stand at the south edge of each slice's column, under the slice's DAC pins
+(all below y = 24.3 um, 237 of them below y = 10 um). The 17 new flops sit in the spine
+at x = 99.5 to 121.8 um, y = 7.8 to 32.4 um, with 44 of the 53 decode, enable and read
+cells. The other nine stand farther west, as far as x = 28.6 um. Each rail's mask runs
+along the south part of the core through 40 buffers to one BUFx4 for each slice and rail
+(32). Twelve hold buffers stand on scan links next to the new flops, at x = 118.2 to
+122.6 um. The new cells took the sites of fill cells only, and new fill cells fill the
+slivers that they left. One new inverter, which the repair made wider, was moved to a
+fill gap that takes it.
 
 Figures
 ~~~~~~~
@@ -489,20 +511,20 @@ Figures
 =====================================  ===========================  =========================
 Figure                                 Value                        Run
 =====================================  ===========================  =========================
-setup at SS, hold at SS and FF         +23.5, +37.9 and +10.3 ps    ``signoff-eco1-bdc303e``
-port registers from the mean arrival   31.2 ps (limit 47.05)        ``signoff-eco1-bdc303e``
-clock-pin slew at TT                   32.2 ps (limit 60)           ``signoff-eco1-bdc303e``
-``clk_core`` registers at SS           7,174 sinks, 275.0 to        ``signoff-eco1-bdc303e``
-                                       336.6 ps, skew 61.6 ps
-power at TT, ``workload`` run          49.29 mW, macros 24.96       ``signoff-eco1-bdc303e``
+setup at SS, hold at SS and FF         +3.4, +38.6 and +12.6 ps     ``signoff-988646b``
+port registers from the mean arrival   27.3 ps (limit 47.05)        ``signoff-988646b``
+clock-pin slew at TT                   29.4 ps (limit 60)           ``signoff-988646b``
+``clk_core`` registers at SS           7,191 sinks, 267.1 to        ``signoff-988646b``
+                                       331.9 ps, skew 64.8 ps
+power at TT, ``workload`` run          49.28 mW, macros 24.96       ``signoff-988646b``
                                        (estimate)
-static drop                            1.45% VDD, 1.52% VSS         ``signoff-eco1-bdc303e``
-scan chains                            16, 7,264 flops              ``signoff-eco1-bdc303e``
+static drop                            1.42% VDD, 1.69% VSS         ``signoff-988646b``
+scan chains                            16, 7,281 flops              ``signoff-988646b``
 =====================================  ===========================  =========================
 
-The drop map with the ECO's cells marked is ``runs/ir-drop-eco1-bdc303e.png``. The
-sign-off deck ran on 47 of the 232 windows of the ECO's GDS, and no further draws were
-made.
+The worst VSS drop, 11.8 mV, lies at the same clock delay buffer below ``u_fifo0`` as
+the derivative's. The sign-off deck ran on 47 of the 232 windows of the ECO's GDS, and
+no further draws were made.
 
 Revision B
 ----------
@@ -510,8 +532,16 @@ Revision B
 ``quercus_utx_l8b`` is the derivative's next tape-out, with the function of
 ``quercus_utx_l8_eco1`` built from synthesis (specification, section Revision B). Its views
 come from ``make handoff DESIGN=quercus_utx_l8b`` into ``build/handoff/quercus_utx_l8b``.
-The revision is not signed off and not released: two slew limits are missed (the README,
-section Revision B), so these notes describe a candidate. Everything in the
+The revision is not signed off and not released. Its run ``signoff-988646b`` ended
+``SIGNOFF OPEN`` with two misses held open, so these notes describe a candidate:
+
+- the output setup of ``scan_out[10]`` at SS in the ``func`` mode, -14.1 ps, from
+  ``u_utx.g_slice[5].u_slice.negative[16]`` across the die (1 of 309 endpoints);
+- the clock-pin slew at TT, 75.1 ps against the limit of 60 ps on 5 of 7,285 clock pins,
+  the worst on ``u_utx.u_core_reset.stage[0]``, in both modes.
+
+The data slews that the revision missed before are now met, and its ``rtl`` check proved
+the final netlist equal to the RTL (8,301 of 8,301 registers). Everything in the
 derivative's and the ECO's sections holds for it, except what this section gives.
 
 What changes for the chip
@@ -535,16 +565,21 @@ Figures
 =====================================  ===========================  =========================
 Figure                                 Value                        Run
 =====================================  ===========================  =========================
-setup at SS, hold at SS and FF         +4.8, +28.3 and +4.1 ps      ``signoff-l8b-a89ddde``
-port registers from the mean arrival   39.9 ps (limit 47.05)        ``signoff-l8b-a89ddde``
-clock-pin slew at TT                   123.3 ps (limit 60, missed)  ``signoff-l8b-a89ddde``
-``clk_core`` registers at SS           7,174 sinks, 242.3 to        ``signoff-l8b-a89ddde``
-                                       313.0 ps, skew 70.7 ps
-power at TT, ``workload`` run          47.88 mW, macros 24.96       ``signoff-l8b-a89ddde``
+setup at SS, register paths            +2.3 ps                      ``signoff-988646b``
+output setup at SS, ``scan_out[10]``   -14.1 ps (missed)            ``signoff-988646b``
+hold at SS and FF                      +29.6 and +3.5 ps            ``signoff-988646b``
+port registers from the mean arrival   41.7 ps (limit 47.05)        ``signoff-988646b``
+clock-pin slew at TT                   75.1 ps (limit 60, missed)   ``signoff-988646b``
+``clk_core`` registers at SS           7,191 sinks, 246.9 to        ``signoff-988646b``
+                                       345.2 ps, skew 98.2 ps
+power at TT, ``workload`` run          47.96 mW, macros 24.96       ``signoff-988646b``
                                        (estimate)
-static drop                            1.40% VDD, 1.36% VSS         ``signoff-l8b-a89ddde``
-scan chains                            16, 7,264 flops              ``signoff-l8b-a89ddde``
+static drop                            1.61% VDD, 2.36% VSS         ``signoff-988646b``
+scan chains                            16, 7,281 flops              ``signoff-988646b``
 =====================================  ===========================  =========================
 
-The chip's clock balancing must use the revision's insertion delay, which is 24 ps shorter
-at SS than the ECO's (mean 264.0 against 288.3 ps).
+The chip's clock balancing must use the revision's own insertion delay and skew. Its mean
+at SS is 2.4 ps shorter than the ECO's (282.6 against 285.0 ps), but its skew is 33.4 ps
+wider (98.2 against 64.8 ps). The static drop on VSS, 16.5 mV at a clock delay buffer
+just below ``u_fifo1`` at (160.9, 26.5) um, leaves the chip 0.64% (4.5 mV) of the 3%
+limit there. The VDD drop is 11.3 mV at the clock buffer of ``u_fifo1`` in the spine.

@@ -332,3 +332,24 @@ stage does not give.
      - 0 (47 windows); 79 router markers
      - 9,472.6
      - :doc:`signoff-l8b-a89ddde`
+   * - signoff-988646b
+     - 988646b to 340f305
+     - every level with the framer mend, one clean checkout: release and derivative SIGNOFF
+       PASS, ECO OPEN (rtl, tool row), revision B OPEN (clock slew, output setup)
+     - +10.7, +29.3, +3.4, -14.1
+     - 0, 0, 0, -14.1
+     - +7.0, +12.9, +12.6, +3.5 (FF)
+     - -
+     - 0 (38 and 47 windows)
+     - 7,478.1, 9,619.6, 9,683.3, 9,517.2
+     - :doc:`signoff-988646b`
+   * - release-1.3
+     - 340f305
+     - hand-off views and ``--release`` of the release level and the derivative (SIGNOFF PASS)
+     - +10.7, +29.3
+     - 0
+     - +7.0, +12.9 (FF)
+     - -
+     - 0
+     - 7,478.1, 9,619.6
+     - :doc:`release-1.3`
