@@ -878,7 +878,7 @@ the implementation differs:
 
 * The RTL is built from the ECO's patched sources with no other change
   (`DAC rail inversion ECO`_), and the top module is ``quercus_utx_l8``. The model, the
-  testbench with its ten runs and the cases are the ECO's.
+  testbench with its twelve runs and the cases are the ECO's.
 * The outline of 286.20 by 71.55 um, the ports, pins and pin order, the macro places, the
   slice columns, the power grid and the constraint files are the derivative's. The revision
   is therefore a drop-in for the chip, with the same LEF footprint and the derivative's pin

@@ -437,6 +437,6 @@ again. On the derivative's RTL the run fails at its first read of 0x017 (run
   default seed.
 
 Revision B ``quercus_utx_l8b`` is built from the same patched copy of the sources, so its
-bench, model, cases and ten runs are the ECO's exactly. Its sign-off run takes the bench
+bench, model, cases and twelve runs are the ECO's exactly. Its sign-off run takes the bench
 on its RTL and both of its netlists. The test command runs the ECO's bench, mutants and
 coverage once for both levels, and the revision's own test runs its lock and design checks.
