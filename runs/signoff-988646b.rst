@@ -164,4 +164,4 @@ The unit pictures of the release and the derivative are ``doc/quercus_utx_units.
 ``doc/quercus_utx_l8_units.png``, the drop maps ``runs/ir-drop-988646b.png`` (release) and
 ``runs/ir-drop-l8-988646b.png``, and revision B's unit picture ``runs/signoff-l8b-988646b.png``. Not run: DRC draws beyond the sign-off's own windows, a
 second clean build of the release at the final commit (its clock tree stage alone was run
-again), and ``.ci/run``.
+again). ``.ci/run`` passed in 927 s in a clean clone of commit ca19369 with an empty ``HOME``.
