@@ -373,7 +373,8 @@ run with an error.
 ``make assert-sim-selftest`` copies the RTL into ``build/assert_sim/LEVEL/selftest``,
 changes the FIFO so that owed words are never taken from its stored count, and succeeds
 only if ``assert-sim`` then fails with the FIFO's assertion on a pop. At 6 lanes it did so
-in ``grants``, ``underrun``, ``core_reset`` and ``sync_grants``. On the RTL at
+in ``grants``, ``underrun``, ``core_reset`` and ``sync_grants``, and ``owed_words`` failed
+on the bench's own checks without the assertion. On the RTL at
 commit 988646b every run passed at both levels, in 6.1 s for all eleven at 6 lanes and
 7.2 s at 8, 4.7 s of the former in ``owed_words``, whose assertions hold the owed-word
 bounds of the framer and the FIFO.
