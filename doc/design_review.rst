@@ -553,10 +553,10 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        could leave codes 127 and -128 out of the cases while every locked file stayed the
        same.
      - low
-     - The generator's changes are in ``model.patch``. The testbench's patch is locked.
-       The model, the generator, their patch and the cases are not, because the framer's
-       rules that they state were mended later (L-12, L-20, L-21), and the ``invert`` run
-       counts the full-scale codes that it reaches (4,621 in the patched bench).
+     - The generator's changes are in ``model.patch``. The model, the generator, the cases
+       of both lane counts, ``model.patch`` and ``tb.patch`` are locked with the testbench
+       (the lock holds 77 files), and the ``invert`` run counts the full-scale codes that it
+       reaches (4,621 in the patched bench).
      - ``signoff run --only lock`` of the revision
    * - DR-26
      - Power recovery leaves each path at a setup floor, and the plan took the floors from

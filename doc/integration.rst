@@ -155,11 +155,11 @@ Reset alone        While asserted                        After release
 =================  ====================================  ============================================
 
 ``LINK`` reads 0 within 4 ``clk_cfg`` cycles after ``rst_core_n`` falls, and the link is
-up within 12 ``clk_cfg`` cycles after the later of the two resets ends. A read in the
-first cycles of a core reset can still return 1, so after a core reset software waits
-until ``LINK`` has read 0 and then 1. In ``test_mode`` the synchronizers are bypassed, so
-the reset ports drive every register's synchronous reset directly and the tester must
-hold them steady while it shifts.
+up within 12 ``clk_cfg`` cycles after the later of the two resets ends. Only a read that
+``cfg_req`` starts in the first 4 ``clk_cfg`` cycles after ``rst_core_n`` falls can return
+a stale 1, so after a core reset software reads ``LINK`` from then on and waits for a 1.
+In ``test_mode`` the synchronizers are bypassed, so the reset ports drive every register's
+synchronous reset directly and the tester must hold them steady while it shifts.
 
 Test mode and scan
 ------------------

@@ -66,9 +66,12 @@ A core reset empties the payload stream. The first beat taken after it is the fi
 of the first grant of non-zero length taken after it, so the FEC starts its stream again
 with that grant.
 
-``grant_ready`` is high while the 4-entry grant queue has room. A grant of length 0 is a
-time sync and sets the time counter to its start value in the third cycle after its
-handshake cycle. The time counter then advances by one every cycle, modulo 2^20.
+``grant_ready`` is high in cycle ``c`` while the 4-entry grant queue has room and the
+grants taken up to cycle ``c - 2`` owe fewer than 49,152 payload words, counted as their
+words less the words whose fourth beat was taken up to cycle ``c - 2`` (specification,
+Payload stream). A grant of length 0 is a time sync and sets the time counter to its start
+value in the third cycle after its handshake cycle. The time counter then advances by one
+every cycle, modulo 2^20.
 
 A burst starts in the cycle ``n_S`` in which the time counter equals its start.
 ``dac_burst`` is high from cycle ``n_S + 12`` for ``4 W`` cycles, and the DAC words in
@@ -169,8 +172,9 @@ An access completes with ``cfg_err`` and has no effect when:
 * it is to a core resource while the core is in reset or the link is down.
 
 In the last case a write that was already on its way into the core when the core reset
-began may have been performed. Software repeats such an access once ``LINK`` has read 0
-and then 1 (integration notes, Resets).
+began may have been performed. Software repeats such an access once ``LINK`` reads 1 in a
+read started 4 or more ``clk_cfg`` cycles after the core reset began (integration notes,
+Resets).
 
 Where requests meet
 -------------------
