@@ -6,7 +6,6 @@ source flow/$::env(DESIGN)/eco.tcl
 read_corner_libraries
 read_db $out/5_eco.odb
 set block [ord::get_db_block]
-read_constraints
 set_parasitics
 
 # EXTRACTION
@@ -44,6 +43,9 @@ write_spef $out/5_eco.plan.spef
 foreach corner $corners {
     read_spef -corner $corner $out/5_eco.plan.spef
 }
+# The constraints follow the extraction, so that the port budgets count from the register nearest
+# the mean arrival on it, as sign-off chooses on its own (recovery.tcl, read_constraints).
+read_constraints none
 set before [slack_figures]
 write_figures 5_eco.extracted_before $before
 

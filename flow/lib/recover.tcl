@@ -151,6 +151,31 @@ proc settle {} {
     estimate
 }
 
+# LEAF SPAN
+# A level that sets leaf_span gives the far registers of the tree's leaves buffers of their own
+# before recovery (recovery.tcl, split_far_sinks). The rest of the tree stays in place while the
+# new buffers are legalized, and they are locked with it.
+if {$stage eq "4_cts" && [info exists leaf_span]} {
+    set split [split_far_sinks $leaf_span $out/reports/4_recover.leaf_span.txt]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set output [$inst getFirstOutput]
+        if {[$inst getPlacementStatus] eq "PLACED" && $output ne "NULL" && [$output getNet] ne "NULL"
+                && [[$output getNet] getSigType] eq "CLOCK" && $inst ni $split} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement [list $legalize_reach $legalize_reach]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $split {
+        $inst setPlacementStatus LOCKED
+    }
+    check_placement -verbose
+}
+
 estimate
 write_figures $name.before [slack_figures]
 set cells {}

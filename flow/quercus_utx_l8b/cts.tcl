@@ -9,6 +9,11 @@ set clock_tree_options {-sink_clustering_size 20 -sink_clustering_max_diameter 6
 if {[info exists ::env(TRIAL_CLOCK_TREE_OPTIONS)]} {
     set clock_tree_options $::env(TRIAL_CLOCK_TREE_OPTIONS)
 }
+# Registers farther than this from their leaf buffer get a leaf buffer of their own after the
+# tree (recovery.tcl, LEAF SPAN): the farthest clusters of this tree reached 70 um from their
+# buffer and 75.1 ps of clock-pin slew at TT (record signoff-988646b). 40 um is two thirds of the
+# cluster diameter.
+set leaf_span 40                            ;# um
 
 # HOLD
 # Margins from the difference between each stage's hold slack at FF and the sign-off's on the
