@@ -146,10 +146,24 @@ proc settle {} {
     }
     check_placement -verbose
     if {$stage eq "5_global"} {
-        global_route -end_incremental -congestion_report_file $out/reports/5_recover.congestion.rpt
+        # The incremental router reroutes the changed nets alone and runs no iterations to remove
+        # overflow. With the constraints read on parasitics, the recovery and repairs of the
+        # revision's first phase left it congested (GRT-0116), where a full route of the same
+        # placement ended with no overflow after 6 extra iterations. The stage then routes the
+        # block again in full, and the second phase repairs on those routes.
+        if {[catch {global_route -end_incremental -congestion_report_file $out/reports/5_recover.congestion.rpt} message]} {
+            if {![string match *GRT-0116* $message]} {
+                error $message
+            }
+            lappend ::full_routes "incremental route ended with congestion (GRT-0116), routed again in full"
+            global_route -congestion_report_file $out/reports/5_recover.congestion.rpt
+        } else {
+            lappend ::full_routes "incremental route ended without congestion"
+        }
     }
     estimate
 }
+set ::full_routes {}
 
 # LEAF SPAN
 # A level that sets leaf_span gives the far registers of the tree's leaves buffers of their own
@@ -215,6 +229,11 @@ foreach inst [$block getInsts] {
     }
 }
 set figures [concat [slack_figures] [cell_figures] [list cells_added_after_recovery $added]]
+if {$stage eq "5_global"} {
+    set report [open $out/reports/5_recover.routes.txt w]
+    puts $report [join $::full_routes \n]
+    close $report
+}
 write_figures $name $figures
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/$name.setup.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out/reports/$name.hold.txt
