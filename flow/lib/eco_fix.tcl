@@ -13,11 +13,47 @@ set plan [split [string trim [read $file]] \n]
 close $file
 set restores 0
 set holds 0
+set flavours 0
+
+# FLAVOUR SWAPS
+# A cell's twin of another threshold voltage has the same outline and pins (the kit's LEFs differ
+# only in the implant layer), so a swap needs no legalization and no new routes.
+set routed_steps {}
+foreach step $plan {
+    if {[lindex $step 0] eq "flavour"} {
+        set inst [$block findInst [lindex $step 1]]
+        set master [[ord::get_db] findMaster [lindex $step 2]]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "no instance or master for the plan's step: $step"
+        }
+        $inst swapMaster $master
+        incr flavours
+    } else {
+        lappend routed_steps $step
+    }
+}
+
+# The sink stage's figures stay, with the fix's router violations in place of its own where the
+# fix routed.
+proc write_fix_figures {violations} {
+    global out restores holds flavours
+    set file [open $out/reports/5_eco.txt]
+    set figures [split [string trim [read $file]] \n]
+    close $file
+    if {$violations ne ""} {
+        set figures [lsearch -all -inline -not -glob $figures "router_violations *"]
+        lappend figures "router_violations $violations"
+    }
+    set file [open $out/reports/5_eco.txt w]
+    puts $file [join [concat $figures [list "eco_restored_cells $restores" "eco_extracted_hold_buffers $holds" \
+        "eco_flavour_cells $flavours"]] \n]
+    close $file
+}
 
 # CHANGES
 # The incremental router starts ahead of every change, and each net whose pins change is
 # taken off and put back once it runs, so that it gets new global routes.
-if {[llength $plan]} {
+if {[llength $routed_steps]} {
     remove_fillers
     foreach {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -25,7 +61,7 @@ if {[llength $plan]} {
     global_route -start_incremental
     set changed {}
     set cell [[ord::get_db] findMaster $eco_hold_cell]
-    foreach step $plan {
+    foreach step $routed_steps {
         set kind [lindex $step 0]
         set inst [$block findInst [lindex $step 1]]
         if {$inst eq "NULL"} {
@@ -149,20 +185,10 @@ if {[llength $plan]} {
     }
     close $report
 
-    # The sink stage's figures stay, with the fix's router violations in place of its own.
-    set file [open $out/reports/5_eco.txt]
-    set figures [split [string trim [read $file]] \n]
-    close $file
-    set kept {}
-    foreach line $figures {
-        if {![string match "router_violations *" $line]} {
-            lappend kept $line
-        }
-    }
-    set file [open $out/reports/5_eco.txt w]
-    puts $file [join [concat $kept [list "router_violations $violations" "eco_restored_cells $restores" \
-        "eco_extracted_hold_buffers $holds"]] \n]
-    close $file
+    write_fix_figures $violations
+    save_stage 5_eco
+} elseif {$flavours} {
+    write_fix_figures ""
     save_stage 5_eco
 }
-write_figures 5_eco.fix [list eco_restored_cells $restores eco_extracted_hold_buffers $holds]
+write_figures 5_eco.fix [list eco_restored_cells $restores eco_extracted_hold_buffers $holds eco_flavour_cells $flavours]

@@ -83,6 +83,53 @@ if {[figure $before setup_wns_ss_ps] < $eco_setup_target} {
     }
 }
 
+# Cells on paths still below the margin take their LVT twin, which has the same outline and pins,
+# so the swap needs no new routes. Recovery left such a path untouched on revision B's layout
+# (setup -4.1 ps at SS from u_utx.acc_write to the enable of a coefficient clock gate, through RVT
+# cells that no stage had made smaller). Clock-tree cells and clock gates keep their masters.
+proc lvt_twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin] || [string match ICG* $name]} {
+        return ""
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $twin]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return $master
+}
+
+if {[figure [slack_figures] setup_wns_ss_ps] < $eco_setup_target} {
+    set swapped {}
+    for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+        set found {}
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $eco_setup_margin] {
+            foreach pin [[$path_end path] pins] {
+                if {[$pin is_top_level_port]} {
+                    continue
+                }
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {![dict exists $swapped $inst] && [set master [lvt_twin $inst]] ne ""} {
+                    dict set found $inst $master
+                }
+            }
+        }
+        if {![dict size $found]} {
+            break
+        }
+        dict for {inst master} $found {
+            $inst swapMaster $master
+            dict set swapped $inst 1
+            lappend plan [list flavour [$inst getName] [$master getName]]
+        }
+    }
+}
+
 # A delay buffer ahead of each endpoint below the margin, in both modes.
 set hold_miss 0
 foreach key {hold_wns_ss_ps hold_wns_ff_ps scan_hold_wns_ss_ps scan_hold_wns_ff_ps} {
