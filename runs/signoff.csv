@@ -57,16 +57,16 @@ quercus_utx_l8b,bench_pending_edge_writes_refused,3
 quercus_utx_l8b,bench_pending_edge_writes_taken,21
 quercus_utx_l8b,bench_start_latency_cycles,12
 quercus_utx_l8b,bench_symbol_rate_mbd,4250.8
-quercus_utx_l8b,cell_area_um2,9517.2
+quercus_utx_l8b,cell_area_um2,9523.61
 quercus_utx_l8b,core_area_um2,19709.5
 quercus_utx_l8b,die_area_um2,20477.6
 quercus_utx_l8b,excepted_endpoints,3748
 quercus_utx_l8b,exceptions,16
-quercus_utx_l8b,hold_slack_ns,0.003457
+quercus_utx_l8b,hold_slack_ns,0.004022
 quercus_utx_l8b,max_delays_ns,10.941
 quercus_utx_l8b,period_ns,0.941
-quercus_utx_l8b,power_mw,47.9584
-quercus_utx_l8b,setup_slack_ns,-0.0141
+quercus_utx_l8b,power_mw,48.0487
+quercus_utx_l8b,setup_slack_ns,0.006356
 quercus_utx_l8b,synth_cells,62226
 quercus_utx_l8b,timed_endpoints,30370
-quercus_utx_l8b,wire_length_um,364057
+quercus_utx_l8b,wire_length_um,361180
