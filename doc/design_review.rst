@@ -382,6 +382,37 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
        ever owed. Assertions in the framer and the FIFO hold both bounds.
      - ``owed_words`` at both lane counts and in the ECO's patched bench, which fails on
        the RTL before the mend and passes after it
+   * - L-22
+     - The port budgets count from the register whose clock arrival lies nearest the
+       mean, chosen when the constraints are read, and every stage read them before any
+       parasitics, so the choice followed arrivals without wires. On revision B's final
+       database of record ``signoff-988646b`` such a session, as the ECO plan's, took a
+       register 407 ps late at SS where sign-off took one at 355 ps: the plan read
+       ``scan_out[10]`` at +37.3 ps, and sign-off at -14.1 ps.
+     - medium
+     - Revision B's stages read the constraints on the placement estimate with the
+       tree's clock wires, and the ECO plan after its extraction. The recovery after
+       global route then left the incremental router congested (GRT-0116), so that stage
+       routes in full where this happens. The ECO plan gives the cells of a path still
+       under its setup margin their LVT twin, since the path that the plan then found
+       (-4.1 ps, the same figure as sign-off's) had no recovered cell. The release's,
+       derivative's and ECO's stages and the final stage keep the old order (README,
+       Open). Closed for revision B: output setup met and setup +6.4 ps at SS (record
+       ``signoff-d9940dd``).
+     - setup slack at SS in both modes of the revision's sign-off run
+   * - L-23
+     - The revision's clock tree clusters up to 20 sinks within 60 um, and one cluster
+       put the core reset synchronizer 70 um and three registers 44 um from their leaf
+       buffer: those five clock pins signed off at 75.1 ps of slew at TT against 60
+       (record ``signoff-988646b``). The ECO stage's sink moves found every nearer leaf
+       over its own limits.
+     - medium
+     - After the tree, each register more than 40 um from its leaf buffer moves to a new
+       buffer of the same master on that buffer's input net, at the centre of the far
+       registers within 40 um of the farthest one (11 buffers for 35 registers). Closed:
+       clock-pin slew 51.5 ps at TT in both modes, and the ECO stage moved no sink (record
+       ``signoff-d9940dd``).
+     - clock-pin slew at TT in both modes of the revision's sign-off run
    * - DR-11
      - The shared testbench builds its case folder from the run name alone. At 8 lanes
        ``+test=workload`` opens the 6-lane expected words (48 hex digits a word), so
@@ -568,9 +599,10 @@ are runs of the top-level testbench (``+test=NAME``) unless the row names a flow
      - medium
      - The floors are measured per path class on a first recovered run of the revision,
        and each is kept as a number in the level's settings with the run that gave it. The
-       post-route ECO stage repairs setup at SS as well, and it upsizes only cells that
-       recovery made smaller. The floors come from run ``route-l8b``; setup at SS passed in
-       both modes at +4.8 ps (run ``signoff-l8b-a89ddde``). The ECO stage found no setup
-       miss to repair there.
+       post-route ECO stage repairs setup at SS as well: it upsizes only cells that
+       recovery made smaller, and gives the cells of a path still under its margin their
+       LVT twin (L-22). The floors come from run ``route-l8b``; setup at SS passed in both
+       modes at +6.4 ps, after the ECO stage had given six cells their LVT twin (record
+       ``signoff-d9940dd``).
      - setup slack at SS in both modes of the revision's sign-off run; the record of the
        first recovered run with the measured gaps

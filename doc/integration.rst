@@ -532,16 +532,10 @@ Revision B
 ``quercus_utx_l8b`` is the derivative's next tape-out, with the function of
 ``quercus_utx_l8_eco1`` built from synthesis (specification, section Revision B). Its views
 come from ``make handoff DESIGN=quercus_utx_l8b`` into ``build/handoff/quercus_utx_l8b``.
-The revision is not signed off and not released. Its run ``signoff-988646b`` ended
-``SIGNOFF OPEN`` with two misses held open, so these notes describe a candidate:
+The revision is signed off and released as 1.4 (record ``signoff-d9940dd``, ``SIGNOFF
+PASS`` with nothing pending, and record ``release-1.4``).
 
-- the output setup of ``scan_out[10]`` at SS in the ``func`` mode, -14.1 ps, from
-  ``u_utx.g_slice[5].u_slice.negative[16]`` across the die (1 of 309 endpoints);
-- the clock-pin slew at TT, 75.1 ps against the limit of 60 ps on 5 of 7,285 clock pins,
-  the worst on ``u_utx.u_core_reset.stage[0]``, in both modes.
-
-The data slews that the revision missed before are now met, and its ``rtl`` check proved
-the final netlist equal to the RTL (8,301 of 8,301 registers). Everything in the
+Its ``rtl`` check proved the final netlist equal to the patched RTL. Everything in the
 derivative's and the ECO's sections holds for it, except what this section gives.
 
 What changes for the chip
@@ -565,21 +559,20 @@ Figures
 =====================================  ===========================  =========================
 Figure                                 Value                        Run
 =====================================  ===========================  =========================
-setup at SS, register paths            +2.3 ps                      ``signoff-988646b``
-output setup at SS, ``scan_out[10]``   -14.1 ps (missed)            ``signoff-988646b``
-hold at SS and FF                      +29.6 and +3.5 ps            ``signoff-988646b``
-port registers from the mean arrival   41.7 ps (limit 47.05)        ``signoff-988646b``
-clock-pin slew at TT                   75.1 ps (limit 60, missed)   ``signoff-988646b``
-``clk_core`` registers at SS           7,191 sinks, 246.9 to        ``signoff-988646b``
-                                       345.2 ps, skew 98.2 ps
-power at TT, ``workload`` run          47.96 mW, macros 24.96       ``signoff-988646b``
+setup at SS                            +6.4 ps                      ``signoff-d9940dd``
+hold at SS and FF                      +36.2 and +4.0 ps            ``signoff-d9940dd``
+port registers from the mean arrival   44.6 ps (limit 47.05)        ``signoff-d9940dd``
+clock-pin slew at TT                   51.5 ps (limit 60)           ``signoff-d9940dd``
+``clk_core`` registers at SS           7,191 sinks, 249.4 to        ``signoff-d9940dd``
+                                       352.5 ps, skew 103.1 ps
+power at TT, ``workload`` run          48.05 mW, macros 24.96       ``signoff-d9940dd``
                                        (estimate)
-static drop                            1.61% VDD, 2.36% VSS         ``signoff-988646b``
-scan chains                            16, 7,281 flops              ``signoff-988646b``
+static drop                            1.56% VDD, 2.57% VSS         ``signoff-d9940dd``
+scan chains                            16, 7,281 flops              ``signoff-d9940dd``
 =====================================  ===========================  =========================
 
 The chip's clock balancing must use the revision's own insertion delay and skew. Its mean
-at SS is 2.4 ps shorter than the ECO's (282.6 against 285.0 ps), but its skew is 33.4 ps
-wider (98.2 against 64.8 ps). The static drop on VSS, 16.5 mV at a clock delay buffer
-just below ``u_fifo1`` at (160.9, 26.5) um, leaves the chip 0.64% (4.5 mV) of the 3%
-limit there. The VDD drop is 11.3 mV at the clock buffer of ``u_fifo1`` in the spine.
+at SS is 0.3 ps longer than the ECO's (285.3 against 285.0 ps), but its skew is 38.3 ps
+wider (103.1 against 64.8 ps). The static drop on VSS, 18.0 mV at the clock delay buffer
+``delaybuf_6_clk_core`` at (160.9, 26.5) um, leaves the chip 0.43% (3.0 mV) of the 3%
+limit there. The VDD drop is 11.0 mV at the clock buffer of ``u_fifo1`` in the spine.

@@ -353,3 +353,24 @@ stage does not give.
      - 0
      - 7,478.1, 9,619.6
      - :doc:`release-1.3`
+   * - signoff-d9940dd
+     - 6246ad8 to d9940dd
+     - revision B from its clock tree on in the record's checkout, port budgets read on
+       parasitics, leaf span, LVT twins in the ECO stage (SIGNOFF PASS)
+     - +6.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0 (47 windows)
+     - 9,523.6
+     - :doc:`signoff-d9940dd`
+   * - release-1.4
+     - 7f4f81d
+     - hand-off views and ``--release`` of revision B (SIGNOFF PASS)
+     - +6.4
+     - 0
+     - +4.0 (FF)
+     - -
+     - 0
+     - 9,523.6
+     - :doc:`release-1.4`
